@@ -414,7 +414,8 @@ LMFC valid
 ~~~~~~~~~~
 
 The LMFC is valid only after a SYSREF has aligned it. It is not valid after a
-core reset. A SYSREF acts as follows, by the state of LMFC valid in the cycle
+core reset. Every SYSREF aligns the LMFC count and both NCO accumulators to its
+c0. What it does to LMFC valid depends on the state of LMFC valid in the cycle
 before c0:
 
 .. list-table::
@@ -424,20 +425,33 @@ before c0:
    * - Case
      - Outcome
    * - LMFC not valid
-     - The LMFC count and both accumulators are aligned to c0, and LMFC valid
-       is set from cycle c0.
-   * - LMFC valid, and the SYSREF moves something
-     - The LMFC count and both accumulators are realigned to c0. LMFC valid is
-       clear in cycles c0 + 1 to c0 + K - 1 and set again in c0 + K. The event
-       SYSREF_MOVED is raised in cycle c0 + 1. A transmit link in ILAS or DATA
-       cuts its current multiframe short at the ports, starts a new one in
-       cycle c0 + 2 and sends /K/ from cycle c0 + 4.
-   * - LMFC valid, and the SYSREF moves nothing
-     - Nothing changes.
+     - LMFC valid is set from cycle c0. After a core reset this needs the
+       automatic configuration load to have completed, as given below.
+   * - LMFC valid, and the LMFC count would have been 0 in cycle c0
+     - LMFC valid stays set. No link restarts and no event is raised.
+   * - LMFC valid, and the LMFC count would not have been 0 in cycle c0
+     - The SYSREF moves the LMFC. LMFC valid is clear in cycles c0 + 1 to
+       c0 + K - 1 and set again in c0 + K. The event SYSREF_MOVED is raised
+       in cycle c0 + 1. A transmit link in ILAS or DATA cuts its current
+       multiframe short at the ports, starts a new one in cycle c0 + 2 and
+       sends /K/ from cycle c0 + 4.
 
-A SYSREF moves something when the LMFC count would not have been 0 in cycle
-c0, or when either NCO accumulator would not have held 0 in cycle c0. A channel
-that is disabled still counts, since its accumulator runs on.
+The NCO phase plays no part in this. An accumulator that would not have held 0
+in cycle c0 restarts from 0 there and nothing else happens.
+
+After a core reset, LMFC valid cannot be set until the automatic configuration
+load that follows the reset has reached the shadow registers (section
+Configuration loads). A SYSREF before that aligns the LMFC count and the
+accumulators as usual but leaves LMFC valid clear, so the links stay down, and
+the next SYSREF after the load sets it. The load reaches the shadows no earlier
+than the 29th ``core_clk`` edge after ``core_rst_n`` rises, because the core
+holds its active flag low for 18 edges and the handshake then takes two
+``apb_pclk`` cycles and six ``core_clk`` cycles. It has reached them when
+UPDATE reads BUSY as 0. So a SYSREF first sampled high at or before the 24th
+edge after ``core_rst_n`` rises never sets LMFC valid, and a SYSREF sampled
+after a read of UPDATE has returned BUSY 0 sets it. For a SYSREF in between,
+either outcome is correct. You must therefore issue SYSREF after BUSY has
+fallen.
 
 A configuration load that changes K clears LMFC valid. A SYSREF is then needed,
 and it aligns without raising SYSREF_MOVED. The load takes priority over a
@@ -450,11 +464,11 @@ is in CGS, so every release and every ILAS that follows falls on aligned edges.
 SYSREF rising edges must be at least K core cycles apart. Closer edges are
 outside this specification.
 
-A periodic SYSREF with a period of T core cycles (a multiple of K) moves an
-NCO accumulator unless FTW x T is a multiple of 2^32 for that NCO. Such a SYSREF
-therefore realigns, and restarts every link, on each of its edges. Use a
-one-shot SYSREF, or choose FTW and T so that FTW x T is a multiple of 2^32 for
-both NCOs.
+A periodic SYSREF with a period of T core cycles, T a multiple of K, falls on
+LMFC edges once it has aligned the LMFC. It keeps LMFC valid set and every link
+up, whatever the frequency words. Each of its edges restarts both accumulators
+at 0 in its c0, so the NCO phase steps there unless FTW x T is a multiple of
+2^32 for that NCO.
 
 Receive link
 ------------
@@ -1112,7 +1126,7 @@ Map
    * - 0x024
      - UPDATE
      - RW
-     - 0
+     - 0x0000_0002
      - shadow load request and busy flag
    * - 0x028
      - STATUS
@@ -1206,8 +1220,9 @@ Fields
    * - UPDATE
      - 1
      - BUSY
-     - 0
-     - 1 while a load is in progress, read only
+     - 1
+     - 1 while a load is pending or in progress, including the automatic
+       load after each reset. Read only.
    * - STATUS
      - 0
      - LMFC_VALID
@@ -1262,7 +1277,7 @@ Fields
      - 4
      - SYSREF_MOVED
      - 0
-     - a SYSREF realigned a valid LMFC or NCO phase
+     - a SYSREF moved a valid LMFC
    * - IRQ_STATUS, IRQ_ENABLE
      - 5
      - TX0_RESYNC
@@ -1277,15 +1292,56 @@ Fields
 Configuration loads
 ~~~~~~~~~~~~~~~~~~~
 
-The configuration registers are staging copies. The core works from shadow
-copies, which a four-phase request and acknowledge handshake loads all at once,
-in one core cycle. Writing 1 to ``UPDATE.REQ`` starts a load. ``UPDATE.BUSY``
-reads 1 from the cycle after that write, so the next transfer already sees it,
-until the handshake is back at rest. While ``core_clk`` is stopped or the core
-is in reset, a load waits and BUSY stays 1. Configuration writes and every
-UPDATE write are refused while BUSY is 1, so the staged values cannot change
-during a load. When BUSY reads 0 again, the shadows hold the values that were
-staged when UPDATE was written.
+The configuration registers are staging copies and hold the master copy of
+the configuration. The core works from shadow copies, which a four-phase
+request and acknowledge handshake loads all at once, in one core cycle. A load
+is applied in full or not at all. Writing 1 to ``UPDATE.REQ`` starts a load.
+The block also starts one by itself at the end of an APB reset and after every
+core reset, so the core always gets the whole staged configuration again and
+you write nothing after a reset.
+
+``UPDATE.BUSY`` reads 1 while a load is pending or in progress. It rises in the
+cycle after an UPDATE write, so the next transfer already sees it, at the end
+of an APB reset, and when the register file sees a core reset. It falls when
+the handshake is back at rest. While ``core_clk`` is stopped or the core is in
+reset, a load waits and BUSY stays 1. Configuration writes and every UPDATE
+write are refused while BUSY is 1, so the staged values cannot change during a
+load. When BUSY reads 0 again, the shadows hold the staged values.
+
+With both clocks running, BUSY follows a reset as below. The bounds count
+``apb_pclk`` cycles at 50 MHz and ``core_clk`` cycles at 137.5 MHz from the
+rise of the reset pin, and include one extra cycle at each synchronizer that
+the handshake passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 32 22
+
+   * - Reset
+     - BUSY reads 1
+     - BUSY reads 0 again at the latest
+     - Simulated, worst of 300
+   * - ``apb_presetn``
+     - from the end of the reset, so in the first transfer
+     - 13 ``apb_pclk`` cycles plus 11 ``core_clk`` cycles after
+       ``apb_presetn`` rises (340 ns)
+     - 279 ns
+   * - ``core_rst_n``
+     - at the latest from the fourth ``apb_pclk`` edge after ``core_rst_n``
+       falls, and so from the fourth edge after it rises
+     - 29 ``core_clk`` cycles plus 12 ``apb_pclk`` cycles after
+       ``core_rst_n`` rises (451 ns)
+     - 367 ns
+
+After an APB reset the register file requests the load at its fifth
+``apb_pclk`` edge, once it has seen the core active. The core synchronizes,
+confirms and loads the request in six cycles, the acknowledge returns in three
+``apb_pclk`` cycles, the core drops it in three cycles and the register file
+sees it fall in three more ``apb_pclk`` cycles. After a core reset the request
+waits for the core's active flag, which rises at the 18th ``core_clk`` edge
+after ``core_rst_n`` rises and takes three ``apb_pclk`` cycles to be seen. The
+simulated figures come from resets at drifting clock phases, in which the
+synchronizers never add a cycle.
 
 A load affects the core as follows. The effects start a few cycles after the
 load, and the exact cycle is not visible at the ports.
@@ -1313,18 +1369,19 @@ load, and the exact cycle is not visible at the ports.
    * - RBD
      - Used from the next release.
    * - FTW
-     - Changes the accumulator step at once. The phase reference is kept, so
-       the next SYSREF realigns unless the accumulator holds 0 in its c0.
+     - Changes the accumulator step at once. The next SYSREF restarts the
+       accumulator at 0 in its c0 and has no other effect.
    * - POFF
      - Changes the output phase at once.
    * - DELAY
      - As in the section Delay line.
 
-After a core reset the shadows hold the reset values, so you must write UPDATE
-again to load the staged values. A load that was in progress when the core
-was reset completes after the reset ends, and the shadows then hold the staged
-values. After an APB reset the staging registers hold their reset values and
-the core keeps its shadows.
+After a core reset the shadows hold the reset values until the automatic load
+brings the staged values. A load that was in progress when the core was reset
+completes after the reset ends, and the automatic load follows it. After an APB
+reset the staging registers hold their reset values, and the core keeps its
+shadows until the automatic load brings those reset values. A K other than 32
+then clears LMFC valid, as any load that changes K does.
 
 Status and interrupts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1361,18 +1418,21 @@ Resets of one domain
      - In its own domain
      - What the other domains see
    * - ``core_rst_n``
-     - All core state is reset: LMFC not valid, shadows at reset values,
-       accumulators 0, delay-line contents read as 0 until rewritten, receive
-       link in a restart. The transmit lanes send zero during the reset and
-       /K/ after it, as given in the section Clocks and resets. ``rx_sync_n``
-       is low.
+     - All core state is reset: LMFC not valid, shadows at reset values until
+       the automatic load, accumulators 0, delay-line contents read as 0 until
+       rewritten, receive link in a restart. The transmit lanes send zero
+       during the reset and /K/ after it, as given in the section Clocks and
+       resets. ``rx_sync_n`` is low. LMFC valid cannot be set before the
+       automatic load has completed, as given in the section LMFC valid.
      - The lane enables fall and stay low for at least K cycles, so both lane
        receivers return to counting, stop writing and drop ready and code
        group sync. The register file keeps its staged values and raises no
        event, and events raised just after the reset are dropped as given in
        the section Status and interrupts. STATUS shows the reset state once
-       sampled. A load that was in progress completes after the reset ends,
-       with the staged values, and BUSY stays 1 until then.
+       sampled. BUSY rises and the register file loads the staged values
+       again once the core is active, as given in the section Configuration
+       loads. A load that was in progress completes after the reset ends,
+       with the staged values, and the automatic load follows it.
    * - ``rx_rst_n``
      - The lane receivers return to counting, writes stop, and ready, code
        group sync and the write pointers are reset. Words at the ports are
@@ -1385,12 +1445,17 @@ Resets of one domain
    * - ``apb_presetn``
      - Every register returns to its reset value, IRQ_STATUS and IRQ_ENABLE
        are cleared, ``apb_irq`` is low and ``apb_pready`` is low until the
-       third edge after the reset. BUSY reads 0.
-     - The core runs on with its shadows. A load in progress is either
-       completed with the values staged before the reset or dropped, never
-       applied in part. Events raised while the register file is in reset, or
-       before the third ``apb_pclk`` edge after ``apb_presetn`` rises, are
-       dropped.
+       third edge after the reset. BUSY reads 1 until the automatic load of
+       the reset values has completed.
+     - The core runs on with its shadows until the automatic load brings the
+       reset values. Each changed field then acts as in the section
+       Configuration loads, so a K other than 32 clears LMFC valid and the
+       links wait for a SYSREF. An SCR of 0 returns to 1 at once, also in
+       DATA, where the DACs are not told, so restart the links after such a
+       reset. A load in progress is either completed with
+       the values staged before the reset or dropped, never applied in part.
+       Events raised while the register file is in reset, or before the third
+       ``apb_pclk`` edge after ``apb_presetn`` rises, are dropped.
 
 Requests that meet
 ------------------
@@ -1423,9 +1488,10 @@ Requests that meet
    * - A lane buffer read and write of the same entry
      - Kept apart by the release rule. A drift of more than 2 entries is
        flagged and restarts the link before a wrong frame leaves.
-   * - SYSREF during the release or the ILAS, moving nothing
-     - Nothing changes, and the release and the ILAS go on.
-   * - SYSREF during the release or the ILAS, moving the LMFC or an NCO
+   * - SYSREF on an LMFC edge during the release, the ILAS or DATA
+     - The accumulators restart at 0 in c0, whatever they held. Nothing else
+       changes, and the release, the ILAS and the data go on.
+   * - SYSREF off the LMFC edges during the release, the ILAS or DATA
      - The LMFC and the accumulators realign, SYSREF_MOVED is raised, LMFC
        valid is clear for K - 1 cycles, the receive link restarts and both
        transmit links return to CGS, each after one short multiframe at the
@@ -1435,6 +1501,14 @@ Requests that meet
        edge after ``core_rst_n`` rises, after a low sample at the fourth, as
        given in the section Clocks and resets. A ``sysref`` that stays high
        across the reset must fall and rise again.
+   * - SYSREF after a core reset, before the automatic load has completed
+     - The LMFC count and the accumulators align, LMFC valid stays clear and
+       the links stay down. The next SYSREF after the load sets LMFC valid.
+       The section LMFC valid gives the edges up to which LMFC valid surely
+       stays clear.
+   * - A configuration or UPDATE write after a reset, before the automatic
+       load has completed
+     - Refused with ``apb_pslverr``, since BUSY is 1.
    * - A configuration load that changes K
      - LMFC valid is cleared, the receive link restarts and both transmit
        links go to CGS. They wait for a SYSREF, which aligns without
@@ -1442,8 +1516,8 @@ Requests that meet
    * - A load that changes K and a SYSREF alignment in the same cycle
      - The load wins. LMFC valid stays clear until the next SYSREF.
    * - A configuration load that changes FTW, followed by a SYSREF
-     - The SYSREF realigns, raises SYSREF_MOVED and restarts the links, unless
-       the accumulator happens to hold 0 in its c0.
+     - The accumulators restart at 0 in the SYSREF's c0. The links go on and
+       no event is raised.
    * - ``tx_sync_n`` low during ILAS
      - The link returns to CGS. No event.
    * - ``tx_sync_n`` low during DATA
@@ -1456,10 +1530,14 @@ Requests that meet
        section Release rule. Outside this window the release is exact.
    * - Two events of one kind less than 3 core cycles apart
      - Both may be lost. The block never raises them so close.
-   * - A core reset during a shadow load
-     - The load completes after the reset ends, with the staged values.
+   * - A core reset during a shadow load, or an UPDATE write that meets a
+       core reset
+     - The load completes after the reset ends, with the staged values, and
+       the automatic load follows it or takes its place. BUSY stays 1 until
+       both are done.
    * - An APB reset during a shadow load
-     - The load completes in full or not at all.
+     - The load completes in full or not at all. The automatic load then
+       brings the reset values.
 
 Test mode and scan
 ------------------

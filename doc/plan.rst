@@ -422,11 +422,21 @@ side for the status, captures the data when it first sees the request and
 loads it only if the request is still high at the next three edges. A reset of
 the sending side drops the request before the last check, so data that may
 have been corrupted by that reset is never loaded. The APB side raises a new
-request only once the acknowledge is low, and a request that is pending when
-the core is reset is served after the reset ends. After a core reset the core
-side holds its status requests and event toggles for 16 cycles, longer than
-three APB cycles, so that the APB side always sees the reset and ignores the
-toggles that fall with it. The events that are lost around each reset are
+request only once the acknowledge is low and the core is seen active, and a
+request that is pending when the core is reset is served after the reset ends.
+After a core reset the core side holds its status requests, event toggles and
+active flag low for 16 cycles, longer than three APB cycles, so that the APB
+side always sees the reset and ignores the toggles that fall with it.
+
+The register file is the master copy of the configuration. At the end of an
+APB reset, and whenever the APB side sees the core's active flag low, it marks
+a reload and holds ``UPDATE.BUSY`` at 1. The reload is an ordinary request,
+raised once the core is seen active again, and any request raised to an active
+core counts as the reload. The core marks its shadows as loaded at the first load
+whose request it captured while its active flag was high. A request that was
+raised before the APB side saw a core reset is captured well inside the
+16-cycle hold-off, so only the reload sets the mark, and LMFC valid cannot be
+set without it. The events that are lost around each reset are
 listed in the Wrench-DUC interface specification, section Status and
 interrupts.
 
@@ -484,8 +494,11 @@ so that its sine and cosine for a frame meet that frame at the mixer. A
 register stage at every region boundary is part of the depths above.
 
 The LMFC is valid only after a SYSREF has aligned it. A core reset, a
-configuration load that changes K, or a SYSREF that moves the LMFC phase or an
-NCO phase reference clears it. While it is clear, ``rx_sync_n`` is held low and
+configuration load that changes K, or a SYSREF that moves the LMFC phase clears
+it. After a core reset it can be set only once the shadows have been loaded
+again. Every SYSREF restarts both NCO accumulators at 0 in its c0, and that
+alone clears nothing, so a periodic SYSREF on LMFC edges keeps every link up
+whatever the frequency words. While it is clear, ``rx_sync_n`` is held low and
 both transmit links send /K/, so the host and the DACs restart their links and
 every release and every ILAS falls on SYSREF-aligned edges. Until the first
 SYSREF after a core reset, the LMFC counter and the links' frame counters run
@@ -888,9 +901,8 @@ Known risks and answers
    * - The latency bound limits the pipeline depth.
      - 15 cycles built, 17 in reserve.
    * - A periodic SYSREF realigns the NCOs on every edge.
-     - A SYSREF that moves an NCO phase reference restarts the links, so the
-       integration notes ask for a one-shot SYSREF, or a period T with
-       FTW x T a multiple of 2^32 for both NCOs.
+     - Only a move of the LMFC phase clears LMFC valid. The accumulators
+       restart at 0 on every SYSREF without restarting a link.
    * - A slow ``rx_clk`` brings the buffer reader onto the writer.
      - The Gray write pointer crosses to the core and a spacing change of more
        than two entries raises a drift event and restarts the receive link.

@@ -38,7 +38,8 @@ module duc_config_sync
   output logic [15:0] poff1,
   output logic [9:0]  delay0,
   output logic [9:0]  delay1,
-  output logic        k_changed
+  output logic        k_changed,
+  output logic        config_loaded
 );
 
   // A receiver takes the data when the request is seen, then loads it only if the request is still seen high on
@@ -63,6 +64,9 @@ module duc_config_sync
   logic          config_request;
   logic          config_acknowledge;
   logic          config_acknowledge_sync;
+  logic          active_sync;
+  logic          reload_pending;
+  logic          request_raise;
 
   duc_sync u_config_acknowledge_sync (
     .clk      (apb_clk),
@@ -71,7 +75,24 @@ module duc_config_sync
     .sync_out (config_acknowledge_sync)
   );
 
-  // Raise the request only after a stale acknowledge has gone
+  // Raise the request only to an active core, after a stale acknowledge has gone
+  // Both synchronizers restart with an APB reset, so the acknowledge is a true sample by the time the active flag
+  // is seen high.
+  assign request_raise = (update_state == UPDATE_REQUEST) && !config_request && !config_acknowledge_sync && active_sync;
+
+  // Reload after an APB reset and after every core reset
+  // Every request carries all staged words, so any request raised to an active core serves as the reload.
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      reload_pending <= 1'b1;
+    end else if (!active_sync) begin
+      reload_pending <= 1'b1;
+    end else if (request_raise) begin
+      reload_pending <= 1'b0;
+    end
+  end
+
+  // Step the update handshake
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       update_state <= UPDATE_IDLE;
@@ -79,12 +100,12 @@ module duc_config_sync
     end else begin
       case (update_state)
         UPDATE_IDLE: begin
-          if (update_request) begin
+          if (update_request || reload_pending) begin
             update_state <= UPDATE_REQUEST;
           end
         end
         UPDATE_REQUEST: begin
-          if (!config_request && !config_acknowledge_sync) begin
+          if (request_raise) begin
             config_request <= 1'b1;
           end else if (config_request && config_acknowledge_sync) begin
             config_request <= 1'b0;
@@ -100,7 +121,7 @@ module duc_config_sync
     end
   end
 
-  assign update_busy = (update_state != UPDATE_IDLE);
+  assign update_busy = (update_state != UPDATE_IDLE) || reload_pending;
 
   // Shadow load on the core side
   receive_state_t config_state;
@@ -240,6 +261,27 @@ module duc_config_sync
     end
   end
 
+  // Mark the first load after the hold-off
+  // A request that was raised before the APB side saw the core reset is captured well inside the hold-off, so only
+  // the reload that follows the reset sets the flag.
+  logic capture_active;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      capture_active <= 1'b0;
+    end else if ((config_state == RECEIVE_IDLE) && config_request_sync) begin
+      capture_active <= core_active;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      config_loaded <= 1'b0;
+    end else if (config_commit && capture_active) begin
+      config_loaded <= 1'b1;
+    end
+  end
+
   // Status request on the core side
   logic       status_request;
   logic       status_acknowledge;
@@ -331,7 +373,6 @@ module duc_config_sync
   logic [6:0] toggles_sync;
   logic [6:0] toggles_delayed;
   logic [6:0] toggles_previous;
-  logic       active_sync;
   logic [1:0] active_delayed;
   logic       events_trusted;
 

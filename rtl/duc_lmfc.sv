@@ -8,7 +8,7 @@ module duc_lmfc
   input  logic               sysref,
   input  logic [K_WIDTH-1:0] k_minus_1,
   input  logic               k_changed,
-  input  logic [1:0]         nco_moved,
+  input  logic               config_loaded,
   output logic [K_WIDTH-1:0] lmfc_count,
   output logic               lmfc_valid,
   output logic [1:0]         sysref_nco,
@@ -25,9 +25,6 @@ module duc_lmfc
   logic [1:0] tx_stage;
   logic       lmfc_stage;
   logic       lmfc_align;
-  logic       align_done;
-  logic       phase_moved;
-  logic       valid_before;
   logic       moved;
   logic       restore_pending;
   logic       multiframe_end;
@@ -103,23 +100,20 @@ module duc_lmfc
     end
   end
 
-  // Record whether the alignment moved the LMFC phase
+  // Record an alignment that moved a valid LMFC
+  // Only the LMFC phase counts. The NCO accumulators restart at 0 on every
+  // SYSREF, so their phase alone never clears LMFC valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      align_done <= 1'b0;
-      phase_moved <= 1'b0;
-      valid_before <= 1'b0;
+      moved <= 1'b0;
     end else begin
-      align_done <= lmfc_align;
-      phase_moved <= lmfc_align && !multiframe_end;
-      valid_before <= lmfc_valid;
+      moved <= lmfc_align && lmfc_valid && !multiframe_end;
     end
   end
 
-  // The NCO pulses arrive in the aligned cycle, one cycle after the LMFC knows its own move
-  assign moved = align_done && valid_before && (phase_moved || (|nco_moved));
-
   // Track LMFC valid
+  // After a core reset the shadows hold reset values until the first load, so
+  // a SYSREF before that load aligns the count but cannot set valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lmfc_valid <= 1'b0;
@@ -127,7 +121,7 @@ module duc_lmfc
     end else if (k_changed) begin
       lmfc_valid <= 1'b0;
       restore_pending <= 1'b0;
-    end else if (lmfc_align && !lmfc_valid) begin
+    end else if (lmfc_align && !lmfc_valid && config_loaded) begin
       lmfc_valid <= 1'b1;
       restore_pending <= 1'b0;
     end else if (moved) begin

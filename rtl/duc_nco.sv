@@ -11,8 +11,7 @@ module duc_nco
   input  logic [POFF_WIDTH-1:0]        poff,
   input  logic                         sysref_align,
   output logic signed [TRIG_WIDTH-1:0] sine,
-  output logic signed [TRIG_WIDTH-1:0] cosine,
-  output logic                         moved
+  output logic signed [TRIG_WIDTH-1:0] cosine
 );
 
   localparam int HALF_WIDTH = PHASE_WIDTH / 2;
@@ -26,11 +25,6 @@ module duc_nco
   logic                         align_delayed;
   logic [HALF_WIDTH:0]          low_sum;
   logic [HALF_WIDTH-1:0]        high_sum;
-  logic [HALF_WIDTH-1:0]        settled_phase_high;
-  logic [HALF_WIDTH-1:0]        settled_ftw_high;
-  logic [HALF_WIDTH-1:0]        continued_base;
-  logic                         continued_high_zero;
-  logic                         continued_nonzero;
   logic [HALF_WIDTH-1:0]        offset_phase;
   logic [1:0]                   quadrant;
   logic [TABLE_INDEX_WIDTH-1:0] table_index;
@@ -49,15 +43,6 @@ module duc_nco
   assign low_sum = {1'b0, phase_low} + {1'b0, ftw[HALF_WIDTH-1:0]};
   assign high_sum = phase_high + ftw_high_delayed + HALF_WIDTH'(low_carry);
 
-  // Continue the phase past an alignment to see whether it moves. The upper
-  // half still trails in the cycle after an alignment and counts as zero. The
-  // lower half's carry arrives late, so it selects between two compares.
-  assign settled_phase_high = align_delayed ? '0 : phase_high;
-  assign settled_ftw_high = align_delayed ? '0 : ftw_high_delayed;
-  assign continued_base = settled_phase_high + settled_ftw_high + ftw[PHASE_WIDTH-1:HALF_WIDTH] + HALF_WIDTH'(low_carry);
-  assign continued_high_zero = low_sum[HALF_WIDTH] ? (continued_base == '1) : (continued_base == '0);
-  assign continued_nonzero = (low_sum[HALF_WIDTH-1:0] != '0) || !continued_high_zero;
-
   // The upper half adds its FTW and carry one cycle after the lower half, so
   // phase_high holds the upper half of the logical phase of the previous cycle
   // and is cleared one cycle after phase_low. The upper FTW half is delayed
@@ -69,7 +54,6 @@ module duc_nco
       phase_high <= '0;
       ftw_high_delayed <= '0;
       align_delayed <= 1'b0;
-      moved <= 1'b0;
     end else begin
       if (sysref_align) begin
         phase_low <= '0;
@@ -85,7 +69,6 @@ module duc_nco
       end
       ftw_high_delayed <= ftw[PHASE_WIDTH-1:HALF_WIDTH];
       align_delayed <= sysref_align;
-      moved <= sysref_align && continued_nonzero;
     end
   end
 

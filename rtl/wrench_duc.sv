@@ -114,6 +114,7 @@ module wrench_duc
   logic [9:0]         delay0;
   logic [9:0]         delay1;
   logic               k_changed;
+  logic               config_loaded;
 
   duc_apb_regs u_apb_regs (
     .clk            (apb_pclk),
@@ -176,7 +177,8 @@ module wrench_duc
     .poff1            (poff1),
     .delay0           (delay0),
     .delay1           (delay1),
-    .k_changed        (k_changed)
+    .k_changed        (k_changed),
+    .config_loaded    (config_loaded)
   );
 
   // SYSREF and LMFC
@@ -184,7 +186,6 @@ module wrench_duc
   logic               lmfc_valid;
   logic [1:0]         sysref_nco;
   logic [1:0]         sysref_tx;
-  logic [1:0]         nco_moved;
   logic               event_sysref_moved;
 
   duc_lmfc u_lmfc (
@@ -193,7 +194,7 @@ module wrench_duc
     .sysref             (sysref),
     .k_minus_1          (k_minus_1),
     .k_changed          (k_changed),
-    .nco_moved          (nco_moved),
+    .config_loaded      (config_loaded),
     .lmfc_count         (lmfc_count),
     .lmfc_valid         (lmfc_valid),
     .sysref_nco         (sysref_nco),
@@ -399,8 +400,7 @@ module wrench_duc
     .poff         (poff0),
     .sysref_align (sysref_nco[0]),
     .sine         (sine0),
-    .cosine       (cosine0),
-    .moved        (nco_moved[0])
+    .cosine       (cosine0)
   );
 
   duc_nco u_nco1 (
@@ -412,8 +412,7 @@ module wrench_duc
     .poff         (poff1),
     .sysref_align (sysref_nco[1]),
     .sine         (sine1),
-    .cosine       (cosine1),
-    .moved        (nco_moved[1])
+    .cosine       (cosine1)
   );
 
   // Mixers
