@@ -31,6 +31,7 @@ module duc_tb_host
   longint r_time[2];
   int free_frame = 0;
   int probe_word = 0;
+  int sync_low_samples = 0;
 
   // Choose the release point and the edge of the later /R/
   function automatic void plan_release();
@@ -183,8 +184,19 @@ module duc_tb_host
       end
     end
 
+    // Count SYNC~ low samples. A low too short for a request is an error report, and the lanes send on.
+    if (rx_sync_n == 1'b0) begin
+      sync_low_samples++;
+    end else begin
+      sync_low_samples = 0;
+    end
+
     // Return to code groups on a synchronization request
-    if (rx_sync_n == 1'b0 || !host_enable) begin
+    if (sync_low_samples >= SYNC_REQUEST_CYCLES || !host_enable) begin
+      if (host_state != HOST_CGS && host_enable) begin
+        host_request_cycle = cycle_now();
+        bench_note($sformatf("host: synchronization request after %0d low samples", sync_low_samples));
+      end
       host_state = HOST_CGS;
       frame_index = '{-1, -1};
       r_seen = '{1'b0, 1'b0};
@@ -199,7 +211,11 @@ module duc_tb_host
     // Start the lanes when the later /R/ meets the planned core edge
     if (host_state == HOST_WAIT) begin
       ready_edge = core_edge_after(rx_next_rise_ps + longint'(host_skew * rx_period_ps));
-      if (ready_edge > target_release - 6) begin
+      if (rx_sync_n == 1'b0) begin
+        if (sync_low_samples == 1) begin
+          bench_note("host: SYNC~ low before the ILAS start, waiting");
+        end
+      end else if (ready_edge > target_release - 6) begin
         bench_note("host: planned ILAS start missed, planning again");
         plan_release();
       end else if (ready_edge >= target_ready_edge) begin

@@ -57,6 +57,10 @@ package duc_tb_pkg;
   // Cycles from the SYSREF sampling edge to the aligned LMFC cycle
   localparam int SYSREF_TO_LMFC = 4;
 
+  // A JESD204B transmitter takes SYNC~ low for 5 frames plus 9 octets as a synchronization request and a shorter
+  // low as an error report. With 4 octets a frame and one frame a cycle, that is 8 core cycles.
+  localparam int SYNC_REQUEST_CYCLES = 8;
+
   // Cycles from a frame's read address to its samples at the mixer input
   localparam int UNMAP_LATENCY = 3;
 
@@ -351,6 +355,26 @@ package duc_tb_pkg;
   longint lmfc_previous_c0 = -1;
   longint lmfc_previous_until = -1;
 
+  // Cycles in which the NCO accumulators hold 0, one for every SYSREF since the last core reset
+  longint nco_align[$];
+
+  // Last accumulator restart at or before a cycle, the first one for an earlier cycle
+  function automatic longint nco_reference(input longint cycle);
+    longint reference;
+    reference = -1;
+    foreach (nco_align[index]) begin
+      if (reference < 0 || nco_align[index] <= cycle) begin
+        reference = nco_align[index];
+      end
+    end
+    return reference;
+  endfunction
+
+  // Logical NCO phase of a cycle
+  function automatic logic [31:0] nco_phase(input logic [31:0] ftw, input longint cycle);
+    return 32'(longint'(ftw) * (cycle - nco_reference(cycle)));
+  endfunction
+
   // Cycle of the first octet of a transmit multiframe
   function automatic bit tx_multiframe_start(input longint cycle);
     return modulo(cycle - lmfc_c0 - 2, cfg_k) == 0;
@@ -376,6 +400,9 @@ package duc_tb_pkg;
   // Host probe of code group sync regardless of SYNC~: zero octets, then this many /K/ octets ending just before an
   // /R/ at octet host_offset of the fifth word, then ILAS frames. Negative turns the probe off.
   int host_probe_k = -1;
+
+  // Core cycle in which the host last took SYNC~ as a synchronization request
+  longint host_request_cycle = -1;
 
   // Receive link sessions, one per host ILAS
   int session_count = 0;

@@ -229,6 +229,7 @@ module wrench_duc_tb;
   // Check rx_sync_n against the LMFC and close sessions
   logic rx_sync_previous = 1'b0;
   longint rx_sync_fall = -1;
+  longint rx_sync_rise = -1;
   int rx_sync_low_shortest = 1 << 30;
 
   always @(negedge core_clk) begin
@@ -246,6 +247,15 @@ module wrench_duc_tb;
         if (rx_sync_fall >= 0 && cycle - rx_sync_fall < rx_sync_low_shortest) begin
           rx_sync_low_shortest = int'(cycle - rx_sync_fall);
         end
+
+        // Every low is a synchronization request, and a restart lasts at least K cycles
+        if (rx_sync_fall >= 0 && cycle - rx_sync_fall < SYNC_REQUEST_CYCLES) begin
+          bench_error($sformatf("rx_sync_n low for only %0d cycles, which a transmitter takes as an error report",
+                                cycle - rx_sync_fall));
+        end else if (rx_sync_fall >= 0 && cycle - rx_sync_fall < cfg_k) begin
+          bench_error($sformatf("rx_sync_n low for only %0d cycles, K is %0d", cycle - rx_sync_fall, cfg_k));
+        end
+        rx_sync_rise = cycle;
       end else begin
         bench_note("rx_sync_n low");
         session_close(cycle);
@@ -328,22 +338,9 @@ module wrench_duc_tb;
     end
   endtask
 
-  // Load the shadows and wait until the load is done
-  task automatic load_shadows();
-    logic [31:0] value;
-    int polls;
+  // Predict the shadows from the staged values
+  task automatic predict_shadows();
     int k_before;
-    apb_write(ADDR_UPDATE, 32'h1);
-    polls = 0;
-    do begin
-      apb_read(ADDR_UPDATE, value);
-      polls++;
-    end while (value[1] && polls < 100);
-    if (value[1]) begin
-      bench_error("UPDATE.BUSY stays set");
-    end
-
-    // Predict the shadows
     k_before = cfg_k;
     cfg_k = int'(staged[ADDR_LINK_CFG/4][4:0]) + 1;
     cfg_rbd = int'(staged[ADDR_LINK_CFG/4][12:8]);
@@ -353,6 +350,85 @@ module wrench_duc_tb;
     if (cfg_k != k_before) begin
       lmfc_c0 = -1;
     end
+  endtask
+
+  // Load the shadows and wait until the load is done
+  task automatic load_shadows();
+    logic [31:0] value;
+    int polls;
+    apb_write(ADDR_UPDATE, 32'h1);
+    polls = 0;
+    do begin
+      apb_read(ADDR_UPDATE, value);
+      polls++;
+    end while (value[1] && polls < 100);
+    if (value[1]) begin
+      bench_error("UPDATE.BUSY stays set");
+    end
+    predict_shadows();
+  endtask
+
+  // Latest fall of BUSY after each reset pin rises, with both clocks running
+  localparam longint APB_RESET_BUSY_PS = 340000;
+  localparam longint CORE_RESET_BUSY_PS = 451000;
+
+  // Rise of the last reset of each domain
+  longint core_rise_ps = -1;
+  longint apb_rise_ps = -1;
+
+  // Core reset whose automatic load BUSY has not yet been read as done
+  bit core_reload_open = 1'b1;
+
+  // Wait for the automatic load after a reset, which loads every staged value, then predict the shadows. With a
+  // rise time, BUSY must read 1 from the given APB edge after the rise and 0 again within the bound.
+  task automatic wait_reload(input longint rise_ps, input longint bound_ps, input int first_edge);
+    logic [31:0] value;
+    longint decided_ps;
+    longint busy_until_ps;
+    int polls;
+    if (rise_ps >= 0) begin
+      while (apb_edge_at(now_ps()) < apb_edge_at(rise_ps) + first_edge) begin
+        @(posedge apb_pclk);
+      end
+    end
+    polls = 0;
+    busy_until_ps = -1;
+    do begin
+      apb_read(ADDR_UPDATE, value);
+
+      // The read data is decided at the APB edge before the completing one
+      decided_ps = u_apb.completion_ps - 20000;
+      if (value[1]) begin
+        busy_until_ps = decided_ps;
+      end
+      if (rise_ps >= 0 && polls == 0 && value != 32'h2) begin
+        bench_error($sformatf("UPDATE reads %h at the first read after the reset, expected BUSY", value));
+      end
+      if (rise_ps >= 0 && value[1] && decided_ps >= rise_ps + bound_ps) begin
+        bench_error($sformatf("BUSY still 1 at %0d ns after the reset, the bound is %0d ns",
+                              (decided_ps - rise_ps) / 1000, bound_ps / 1000));
+      end
+      polls++;
+    end while (value[1] && polls < 200);
+    if (value != 32'h0) begin
+      bench_error($sformatf("UPDATE reads %h after %0d reads, the automatic load does not end", value, polls));
+    end
+    core_reload_open = 1'b0;
+    if (rise_ps >= 0) begin
+      bench_note($sformatf("automatic load done: BUSY read as 1 up to %0d ns after the reset", (busy_until_ps -
+                                                                                             rise_ps) / 1000));
+    end
+    predict_shadows();
+  endtask
+
+  // Wait for the automatic load after a core reset
+  task automatic wait_core_reload();
+    wait_reload(core_rise_ps, CORE_RESET_BUSY_PS, 4);
+  endtask
+
+  // Wait for the automatic load after an APB reset
+  task automatic wait_apb_reload();
+    wait_reload(apb_rise_ps, APB_RESET_BUSY_PS, 0);
   endtask
 
   // Stage a register
@@ -403,8 +479,18 @@ module wrench_duc_tb;
       lmfc_previous_c0 = lmfc_c0;
       lmfc_previous_until = c0 + 4 * cfg_k;
     end
-    lmfc_c0 = c0;
-    bench_note($sformatf("SYSREF sampled at edge %0d, c0 %0d", sample_edge, lmfc_c0));
+    nco_align.push_back(c0);
+
+    // Align without LMFC valid before the automatic load after a core reset
+    if (core_reload_open) begin
+      if (sample_edge > core_reset_release + 24) begin
+        bench_error("bench SYSREF after edge 24 of a core reset but before BUSY 0, where either outcome is correct");
+      end
+      bench_note($sformatf("SYSREF sampled at edge %0d before the automatic load, LMFC not valid", sample_edge));
+    end else begin
+      lmfc_c0 = c0;
+      bench_note($sformatf("SYSREF sampled at edge %0d, c0 %0d", sample_edge, lmfc_c0));
+    end
     repeat (width) @(negedge core_clk);
     sysref = 1'b0;
   endtask
@@ -435,7 +521,7 @@ module wrench_duc_tb;
   task automatic check_phase(input duc_case source, input int start);
     logic [31:0] phase;
     for (int channel = 0; channel < 2; channel++) begin
-      phase = 32'(longint'(source.ftw[channel]) * (session_read0 + start - lmfc_c0));
+      phase = nco_phase(source.ftw[channel], session_read0 + start);
       if (phase != source.phase[channel]) begin
         bench_error($sformatf("case %s channel %0d: phase %h at its first frame, the case assumes %h; %s %0d",
                               source.name, channel, phase, source.phase[channel],
@@ -454,7 +540,10 @@ module wrench_duc_tb;
     core_reset_release = cycle_now();
     rx_rst_n = 1'b1;
     apb_presetn = 1'b1;
+    core_rise_ps = now_ps();
+    apb_rise_ps = now_ps();
     repeat (4) @(posedge apb_pclk);
+    wait_core_reload();
   endtask
 
   // Predict the shadows after a core reset
@@ -465,6 +554,7 @@ module wrench_duc_tb;
     cfg_delay = '{0, 0};
     lmfc_c0 = -1;
     lmfc_previous_until = -1;
+    nco_align.delete();
   endtask
 
   // Reset the core alone. The reset falls 1 ns after a falling edge so that the monitors see its effect.
@@ -473,6 +563,7 @@ module wrench_duc_tb;
     #1.0;
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
+    core_reload_open = 1'b1;
     bench_note("core reset");
     session_close(cycle_now());
     shadow_reset_values();
@@ -480,6 +571,7 @@ module wrench_duc_tb;
     core_rst_n = 1'b1;
     core_in_reset = 1'b0;
     core_reset_release = cycle_now();
+    core_rise_ps = now_ps();
     datapath_clean = '{1'b1, 1'b1};
   endtask
 
@@ -626,6 +718,7 @@ module wrench_duc_tb;
     // Reset the core while the second impulse of the last segment is inside the delay line. Those entries must read
     // as zero at delay 512 afterwards, with the links up before the data.
     core_reset(8);
+    wait_core_reload();
     stream_reset(1000);
     stream_place(cases[5], 0, cases[5].frames);
     stage(ADDR_DELAY0, 32'(cases[5].delay[0]));
@@ -899,13 +992,69 @@ module wrench_duc_tb;
     end
   endtask
 
-  // Repeated and moved SYSREF and a core reset
+  // Move the LMFC in DATA so that its count would have been count in c0, and check the full restart of every link
+  task automatic sysref_restart(input int count);
+    int sessions;
+    int ilas[2];
+    int restarts[2];
+    longint c0;
+    sessions = session_count;
+    ilas = dac_ilas_count;
+    restarts = dac_restart_count;
+    if (!session_open || dac_state[0] != DAC_DATA || dac_state[1] != DAC_DATA) begin
+      bench_error("the links are not in DATA before the moving SYSREF");
+    end
+    c0 = lmfc_c0 + cfg_k * ((cycle_now() + 40 - lmfc_c0) / cfg_k + 1) + count;
+    sysref_at(c0);
+    wait_session(sessions + 1, 3000);
+
+    // Check that the host saw a synchronization request and that lane sync came from its code groups
+    if (rx_sync_fall <= c0 || rx_sync_rise <= rx_sync_fall) begin
+      bench_error($sformatf("rx_sync_n did not fall and rise again after c0 %0d", c0));
+    end else begin
+      bench_note($sformatf("rx_sync_n low for %0d cycles after the SYSREF at LMFC count %0d",
+                           rx_sync_rise - rx_sync_fall, count));
+    end
+    if (host_request_cycle < rx_sync_fall) begin
+      bench_error("the host saw no synchronization request in the restart");
+    end else if (rx_sync_rise < host_request_cycle + 3) begin
+      bench_error($sformatf("rx_sync_n rose %0d cycles after the host started code groups", rx_sync_rise -
+                            host_request_cycle));
+    end
+
+    // Expect each transmit link to leave DATA for code groups and a new ILAS
+    wait_link_data(0);
+    wait_link_data(1);
+    for (int link = 0; link < 2; link++) begin
+      if (dac_restart_count[link] != restarts[link] + 1 || dac_ilas_count[link] != ilas[link] + 1) begin
+        bench_error($sformatf("link %0d: %0d restarts and %0d ILAS after the moving SYSREF, expected 1 and 1", link,
+                              dac_restart_count[link] - restarts[link], dac_ilas_count[link] - ilas[link]));
+      end
+    end
+    apb_expect(ADDR_IRQ_STATUS, 1 << IRQ_SYSREF_MOVED, 32'hFFFF_FFFF);
+    apb_write(ADDR_IRQ_STATUS, 1 << IRQ_SYSREF_MOVED);
+  endtask
+
+  // Repeated and moved SYSREF, a core reset and a periodic SYSREF
   task automatic run_sysref();
     duc_case source;
+    duc_case traffic;
     int sessions;
     int restarts;
+    int ilas[2];
+    int words[2];
+    int periodic_start;
+    int periods;
+    int period;
+    int down;
+    int align[$];
+    logic [31:0] ftw[2];
+    logic [31:0] poff[2];
     longint next_c0;
+    longint periodic_c0;
+    longint reset_release;
     source = new("chars_scr1");
+    traffic = new("workload");
     stream_reset(24 * 256 + 200);
     for (int segment = 0; segment < 24; segment++) begin
       stream_place(source, segment * 256, 160);
@@ -940,16 +1089,95 @@ module wrench_duc_tb;
     check_phase(source, 0);
     wait_cycle(session_read0 + 2 * 256 + 64);
 
-    // Reset the core in mid-traffic, load again and align
+    // Move the LMFC to count 7 in DATA
+    sysref_restart(7);
+    check_phase(source, 0);
+    wait_cycle(session_read0 + 2 * 256 + 64);
+
+    // Reset the core in mid-traffic and plan the next session: two segments, zero input while new frequency words
+    // are loaded, then random frames under a periodic SYSREF
+    sessions = session_count;
+    ilas = dac_ilas_count;
     core_reset(12);
-    wait_cycle(cycle_now() + 20);
-    load_shadows();
-    sysref_pulse(2);
-    wait_session(sessions + 2, 3000);
+    reset_release = core_reset_release;
+    periodic_start = 1024;
+    periods = 5;
+    period = 1024;
+    ftw = '{32'h1234_5678, 32'h0003_0F0F};
+    poff = '{32'(source.poff[0]), 32'(source.poff[1])};
+    stream_reset(periodic_start + periods * period + 200);
+    stream_place(source, 0, 160);
+    stream_place(source, 256, 160);
+    stream_fill(traffic, periodic_start, periods * period + 64);
+    for (int pulse = 0; pulse <= periods; pulse++) begin
+      align.push_back(periodic_start + pulse * period);
+    end
+    predict_stream(ftw, poff, cfg_delay, align, periodic_start, stream_frames - 1);
+
+    // Align once, after the automatic load, at LMFC count 7. The free count is taken to be 0 in the last cycle
+    // before the core acts, the second after core_rst_n rises.
+    wait_core_reload();
+    next_c0 = reset_release + 2 + 7 + cfg_k * ((cycle_now() + 40 - reset_release) / cfg_k + 1);
+    sysref_at(next_c0);
+    wait_session(sessions + 1, 3000);
     check_phase(source, 0);
     wait_cycle(session_read0 + 2 * 256 + 64);
     apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
-    if (latency_count < 10) begin
+    for (int link = 0; link < 2; link++) begin
+      if (dac_ilas_count[link] != ilas[link] + 1 || dac_state[link] != DAC_DATA) begin
+        bench_error($sformatf("link %0d is not in DATA after one SYSREF at LMFC count 7", link));
+      end
+    end
+
+    // Load new frequency words while the input is zero. The next SYSREF restarts the accumulators and no link.
+    stage(ADDR_NCO0_FTW, ftw[0]);
+    stage(ADDR_NCO1_FTW, ftw[1]);
+    load_shadows();
+    if (cycle_now() > session_read0 + periodic_start - 40) begin
+      bench_error("frequency words loaded too late");
+    end
+
+    // Pulse SYSREF every 1,024 cycles on the LMFC and watch the links and the output
+    periodic_c0 = session_read0 + periodic_start;
+    sessions = session_count;
+    ilas = dac_ilas_count;
+    restarts = dac_restart_count[0] + dac_restart_count[1];
+    down = 0;
+    fork
+      begin
+        for (int pulse = 0; pulse <= periods; pulse++) begin
+          sysref_at(periodic_c0 + pulse * period);
+        end
+      end
+      begin
+        wait_cycle(periodic_c0 + latency_first);
+        words = check_words;
+        repeat (periods * period) begin
+          @(negedge core_clk);
+          if (rx_sync_n !== 1'b1 || dac_state[0] != DAC_DATA || dac_state[1] != DAC_DATA) begin
+            down++;
+          end
+        end
+        words[0] = check_words[0] - words[0];
+        words[1] = check_words[1] - words[1];
+      end
+    join
+    wait_cycle(cycle_now() + 64);
+    bench_note($sformatf("periodic SYSREF: %0d and %0d words checked in %0d periods of %0d cycles", words[0],
+                         words[1], periods, period));
+    if (down > 0) begin
+      bench_error($sformatf("a link was down in %0d cycles under the periodic SYSREF", down));
+    end
+    if (words[0] != periods * period || words[1] != periods * period) begin
+      bench_error("the output has a gap under the periodic SYSREF");
+    end
+    if (session_count != sessions || dac_ilas_count[0] != ilas[0] || dac_ilas_count[1] != ilas[1] ||
+        dac_restart_count[0] + dac_restart_count[1] != restarts) begin
+      bench_error("the periodic SYSREF restarted a link");
+    end
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, STATUS_ALL, STATUS_ALL);
+    if (latency_count < 12) begin
       bench_error($sformatf("only %0d latencies measured", latency_count));
     end
   endtask
@@ -1035,6 +1263,7 @@ module wrench_duc_tb;
     repeat (cycles) @(negedge apb_pclk);
     stage_reset_values();
     apb_presetn = 1'b1;
+    apb_rise_ps = now_ps();
     pready_low_edges = 0;
     pready_watch = 1'b1;
     pready_watch_from = now_ps();
@@ -1076,25 +1305,106 @@ module wrench_duc_tb;
     end
   endtask
 
-  // Each reset alone in mid-traffic, with an access right after it
-  task automatic run_resets();
-    duc_case source;
-    int sessions;
-    int restarts;
-    longint release_edge;
-    source = new("passthrough");
-    place_segments(source, 32, 256, 160);
-    start_up();
-    configure_link(source, 16, 0, ENABLES_ALL);
-    sysref_pulse(2);
-    wait_session(1, 2000);
-    wait_markers(2);
+  // Configuration that differs from the reset values in K, RBD, the NCOs and a delay. SCR stays at its reset value,
+  // since the automatic load after an APB reset in mid-traffic would otherwise change it in DATA. Both frequency
+  // words times K are multiples of 2^32, so the phase of a data frame follows from RBD alone.
+  localparam logic [31:0] DISTINCT_FTW[2] = '{32'h1000_0000, 32'h3000_0000};
+  localparam logic [31:0] DISTINCT_POFF[2] = '{32'h2000, 32'h0C00};
+  localparam int DISTINCT_DELAY[2] = '{0, 5};
+  localparam int DISTINCT_RBD = 3;
 
-    // Reset the core with SYSREF high across it, low at edge 4 and high again at edge 5
+  // Stage the distinct configuration
+  task automatic stage_distinct();
+    stage(ADDR_LINK_CFG, {19'd0, 5'(DISTINCT_RBD), 3'd0, 5'd15});
+    stage(ADDR_NCO0_FTW, DISTINCT_FTW[0]);
+    stage(ADDR_NCO0_POFF, DISTINCT_POFF[0]);
+    stage(ADDR_NCO1_FTW, DISTINCT_FTW[1]);
+    stage(ADDR_NCO1_POFF, DISTINCT_POFF[1]);
+    stage(ADDR_DELAY0, 32'(DISTINCT_DELAY[0]));
+    stage(ADDR_DELAY1, 32'(DISTINCT_DELAY[1]));
+    stage(ADDR_CTRL, {26'd0, 1'b1, ENABLES_ALL});
+  endtask
+
+  // Predict the output of the distinct configuration
+  function automatic void predict_distinct();
+    int align[$];
+    align.push_back(-DISTINCT_RBD);
+    predict_stream(DISTINCT_FTW, DISTINCT_POFF, DISTINCT_DELAY, align, 0, stream_frames - 1);
+  endfunction
+
+  // Predict the output at the reset values
+  function automatic void predict_reset_values();
+    logic [31:0] zero[2];
+    int align[$];
+    zero = '{32'h0, 32'h0};
+    align.push_back(0);
+    predict_stream(zero, zero, '{0, 0}, align, 0, stream_frames - 1);
+  endfunction
+
+  // Watch the links stay down for some cycles, with the LMFC not valid
+  task automatic expect_links_down(input int cycles);
+    int ilas[2];
+    int up;
+    ilas = dac_ilas_count;
+    up = 0;
+    repeat (cycles) begin
+      @(negedge core_clk);
+      if (rx_sync_n !== 1'b0 || dac_state[0] != DAC_CGS || dac_state[1] != DAC_CGS) begin
+        up++;
+      end
+    end
+    if (up > 0 || session_open || dac_ilas_count[0] != ilas[0] || dac_ilas_count[1] != ilas[1]) begin
+      bench_error($sformatf("links not down for %0d cycles: rx_sync_n or code groups missing in %0d", cycles, up));
+    end
+    apb_expect(ADDR_STATUS, 32'h0, 1 << STATUS_LMFC_VALID);
+  endtask
+
+  // Align and check that every link comes up with the shadow K
+  task automatic expect_links_up(input int markers);
+    int sessions;
+    int ilas[2];
+    int aligned[2];
+    sessions = session_count;
+    ilas = dac_ilas_count;
+    aligned = dac_align_count;
+    sysref_pulse(2);
+    wait_session(sessions + 1, 3000);
+    wait_markers(markers);
+    for (int link = 0; link < 2; link++) begin
+      if (dac_ilas_count[link] != ilas[link] + 1 || dac_align_count[link] < aligned[link] + 4) begin
+        bench_error($sformatf("link %0d: %0d ILAS and %0d /A/ after the SYSREF at K of %0d", link,
+                              dac_ilas_count[link] - ilas[link], dac_align_count[link] - aligned[link], cfg_k));
+      end
+    end
+    bench_note($sformatf("links up at K of %0d, %0d and %0d /A/ since the SYSREF", cfg_k, dac_align_count[0] -
+                         aligned[0], dac_align_count[1] - aligned[1]));
+  endtask
+
+  // Check the register file after an APB reset and its automatic load. A configuration write before the load ends is
+  // refused.
+  task automatic expect_register_reset();
+    strobe_write(ADDR_DELAY1, 32'h5, 4'hF, 1'b1);
+    wait_apb_reload();
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF);
+    apb_expect(ADDR_UPDATE, 32'h0, 32'hFFFF_FFFF);
+    check_staged();
+    if (apb_irq !== 1'b0) begin
+      bench_error("apb_irq high after the APB reset");
+    end
+  endtask
+
+  // Reset the core in mid-traffic with SYSREF high across the reset, low at edge 4 and high again at edge 24. That
+  // edge comes before the automatic load can reach the shadows, so it aligns but leaves the LMFC not valid, and the
+  // links must stay down after the load.
+  task automatic core_reset_early_sysref();
+    longint release_edge;
+    longint early_sample;
     @(negedge core_clk);
     #1.0;
     core_rst_n = 1'b0;
     core_in_reset = 1'b1;
+    core_reload_open = 1'b1;
     sysref = 1'b1;
     bench_note("core reset");
     session_close(cycle_now());
@@ -1103,27 +1413,69 @@ module wrench_duc_tb;
     core_rst_n = 1'b1;
     core_in_reset = 1'b0;
     core_reset_release = cycle_now();
+    core_rise_ps = now_ps();
     datapath_clean = '{1'b1, 1'b1};
     release_edge = cycle_now();
-    repeat (3) @(negedge core_clk);
-    sysref = 1'b0;
-    @(negedge core_clk);
-    sysref = 1'b1;
-    lmfc_c0 = release_edge + 5 + SYSREF_TO_LMFC;
-    bench_note($sformatf("SYSREF sampled at edge %0d after the core reset, c0 %0d", release_edge + 5, lmfc_c0));
-    repeat (2) @(negedge core_clk);
-    sysref = 1'b0;
+    early_sample = release_edge + 24;
+    fork
+      begin
+        repeat (3) @(negedge core_clk);
+        sysref = 1'b0;
+        wait_cycle(early_sample - 1);
+        sysref = 1'b1;
+        nco_align.push_back(early_sample + SYSREF_TO_LMFC);
+        bench_note($sformatf("SYSREF sampled at edge 24 after the core reset, cycle %0d, before the automatic load",
+                             early_sample));
+        repeat (2) @(negedge core_clk);
+        sysref = 1'b0;
+      end
 
-    // Run at the reset K of 32, then load K of 16 again
-    wait_session(2, 2000);
-    wait_markers(2);
+      // Refuse a write, then read BUSY as 1 after the SYSREF
+      begin
+        wait_cycle(early_sample + 1);
+        strobe_write(ADDR_DELAY1, 32'h3, 4'hF, 1'b1);
+        wait_core_reload();
+      end
+    join
+
+    // Expect the links to stay down with the staged values loaded
+    expect_links_down(300);
     check_staged();
     apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+  endtask
+
+  // Each reset alone in mid-traffic, with an access right after it
+  task automatic run_resets();
+    duc_case source;
+    int sessions;
+    int restarts;
+    logic [127:0] model_out[];
+    bit model_care[];
+    source = new("passthrough");
+    place_segments(source, 32, 256, 160);
+    cfg_hb_taps = source.hb_taps;
+
+    // Check the bench's prediction at the reset values against the model
+    model_out = stream_out;
+    model_care = stream_care;
+    predict_reset_values();
+    foreach (model_out[frame]) begin
+      if (model_care[frame] && stream_out[frame] != model_out[frame]) begin
+        bench_error($sformatf("bench prediction differs from the case at data frame %0d", frame));
+        break;
+      end
+    end
+
+    // Run a configuration that differs from the reset values
+    start_up();
+    stage_distinct();
+    predict_distinct();
     load_shadows();
-    wait_cycle(cycle_now() + 20);
-    sysref_pulse(2);
-    wait_session(3, 2000);
-    wait_markers(2);
+    expect_links_up(2);
+
+    // Reset the core with K of 16 staged, align early, then after the automatic load
+    core_reset_early_sysref();
+    expect_links_up(2);
 
     // Reset the receive lanes in mid-traffic
     restarts = dac_restart_count[0] + dac_restart_count[1];
@@ -1137,25 +1489,46 @@ module wrench_duc_tb;
       bench_error("a transmit link restarted on the rx reset");
     end
 
-    // Reset the register file in mid-traffic with an event pending
-    sessions = session_count;
-    restarts = dac_restart_count[0] + dac_restart_count[1];
+    // Reset the register file in mid-traffic with an event pending. The automatic load brings K of 32, which clears
+    // LMFC valid, and changes the NCOs and a delay in DATA, so the data checks pause until the links are down.
     if (apb_irq !== 1'b1) begin
       bench_error("apb_irq low with events pending");
     end
+    check_enable = '{1'b0, 1'b0};
     apb_reset(6);
-    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
-    apb_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF);
-    apb_expect(ADDR_UPDATE, 32'h0, 32'hFFFF_FFFF);
-    check_staged();
-    if (apb_irq !== 1'b0) begin
-      bench_error("apb_irq high after the APB reset");
+    expect_register_reset();
+    wait_cycle(cycle_now() + 64);
+    if (session_open || rx_sync_n !== 1'b0) begin
+      bench_error("the receive link runs on after the automatic load of K of 32");
     end
-    wait_markers(2);
-    apb_expect(ADDR_STATUS, STATUS_ALL, STATUS_ALL);
-    if (session_count != sessions || dac_restart_count[0] + dac_restart_count[1] != restarts) begin
-      bench_error("a link restarted on the APB reset");
+    wait_cycle(session_end + 64);
+    predict_reset_values();
+    check_enable = '{1'b1, 1'b1};
+    expect_links_down(200);
+    expect_links_up(2);
+
+    // Reset the register file in the middle of a load at several phases after the UPDATE write. Each load carries
+    // K of 16, and the automatic load after the reset must bring every reset value.
+    for (int phase = 0; phase <= 6; phase++) begin
+      check_enable = '{1'b0, 1'b0};
+      stage_distinct();
+      load_shadows();
+      wait_cycle(cycle_now() + 64);
+      wait_cycle(session_end + 64);
+      check_enable = '{1'b1, 1'b1};
+      apb_write(ADDR_UPDATE, 32'h1);
+      repeat (phase) @(posedge apb_pclk);
+      bench_note($sformatf("APB reset %0d cycles after the UPDATE write", phase));
+      apb_reset(3);
+      expect_register_reset();
+      expect_links_down(50);
+      expect_links_up(1);
     end
+    apb_write(ADDR_IRQ_STATUS, IRQ_ALL);
+
+    // Reset the core with the reset values staged, so that the automatic load leaves K as it is, and align early
+    core_reset_early_sysref();
+    expect_links_up(1);
 
     // Check the first word taken after an rx reset, with the lanes enabled and idle
     sessions = session_count;
@@ -1232,10 +1605,10 @@ module wrench_duc_tb;
                             value[STATUS_LANE1_CGS:STATUS_LANE0_CGS]));
     end
 
-    // Load the configuration again, align and restart the link from plain code groups
+    // Wait for the automatic load, align and restart the link from plain code groups
     host_probe_k = -1;
     host_zero = 1'b0;
-    load_shadows();
+    wait_reload(-1, 0, 0);
     sysref_pulse(2);
     wait_session(sessions + 1, 3000);
     wait_markers(2);
@@ -1431,11 +1804,13 @@ module wrench_duc_tb;
     end
   endtask
 
-  // K of 5 after 32, scrambled and plain
+  // K of 20 and 5 after 32, scrambled and plain
   task automatic run_k();
     duc_case first;
     duc_case short_scrambled;
     duc_case short_plain;
+    int sessions;
+    int restarts;
     first = new("passthrough");
     short_scrambled = new("k5");
     short_plain = new("ilas_k5");
@@ -1449,7 +1824,24 @@ module wrench_duc_tb;
     wait_session(1, 2000);
     wait_cycle(session_read0 + 240);
 
+    // Load K of 20 in DATA. Every link must leave DATA and stay down until the next SYSREF.
+    stage(ADDR_LINK_CFG, {19'd0, 5'(first.rbd), 3'd0, 5'd19});
+    load_shadows();
+    if (lmfc_c0 >= 0) begin
+      bench_error("K did not change");
+    end
+    wait_cycle(cycle_now() + 20);
+    if (rx_sync_n !== 1'b0 || session_open || dac_state[0] != DAC_CGS || dac_state[1] != DAC_CGS) begin
+      bench_error("a link is up after K changed");
+    end
+    expect_links_down(2000);
+    stream_reset(400);
+    stream_place(first, 0, 160);
+    expect_links_up(1);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+
     // Load K of 5 while the stream is zero. It needs a SYSREF and raises no event.
+    wait_cycle(session_read0 + 240);
     configure_case(short_scrambled, ENABLES_ALL);
     if (lmfc_c0 >= 0) begin
       bench_error("K did not change");
@@ -1465,21 +1857,25 @@ module wrench_duc_tb;
     // Release at the fifth multiframe, the first that the link reaches after a realigning SYSREF at K of 5.
     host_multiframe = 5;
     sysref_pulse(2);
-    wait_session(2, 2000);
+    wait_session(3, 2000);
     check_phase(short_scrambled, 0);
     wait_cycle(session_read0 + short_scrambled.frames + 64);
     apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
 
-    // Move only the NCO phases with a SYSREF on the LMFC. FTW x K is not a multiple of 2^32 in this case.
+    // Restart the NCO phases alone with a SYSREF on the LMFC. FTW x K is not a multiple of 2^32 in this case, but
+    // only a move of the LMFC restarts the links.
+    sessions = session_count;
+    restarts = dac_restart_count[0] + dac_restart_count[1];
     sysref_at(lmfc_c0 + cfg_k * ((cycle_now() + 40 - lmfc_c0) / cfg_k + 1));
-    wait_session(3, 2000);
-    check_phase(short_scrambled, 0);
-    wait_cycle(session_read0 + 300);
-    apb_expect(ADDR_IRQ_STATUS, 1 << IRQ_SYSREF_MOVED, 32'hFFFF_FFFF);
-    apb_write(ADDR_IRQ_STATUS, IRQ_ALL);
+    wait_cycle(cycle_now() + 300);
+    if (session_count != sessions || !session_open || dac_restart_count[0] + dac_restart_count[1] != restarts) begin
+      bench_error("a SYSREF that moves only the NCO phases restarted a link");
+    end
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
 
     // Run K of 5 without scrambling from a core reset
     core_reset(8);
+    wait_core_reload();
     stream_reset(short_plain.frames + 200);
     stream_place(short_plain, 0, short_plain.frames);
     host_multiframe = -1;
@@ -1566,6 +1962,7 @@ module wrench_duc_tb;
       total += clipped;
       if (index > 0) begin
         core_reset(8);
+        wait_core_reload();
       end
       stream_reset(source.frames + 200);
       stream_place(source, 0, source.frames);
@@ -1580,10 +1977,9 @@ module wrench_duc_tb;
     end
   endtask
 
-  // Mixer output of one channel for a data frame, at the NCO phase of its read cycle
-  function automatic void mixed_frame(input duc_case source, input int channel, input int frame,
-                                      input int table_q[256], output int mixed_i, output int mixed_q);
-    logic [31:0] phase;
+  // Mixer output of one channel for a data frame at a given output phase
+  function automatic void mixed_at_phase(input int channel, input int frame, input logic [31:0] phase,
+                                         input int table_q[256], output int mixed_i, output int mixed_q);
     logic [63:0] samples;
     int sine;
     int cosine;
@@ -1592,12 +1988,104 @@ module wrench_duc_tb;
     if (frame < 0 || frame >= stream_frames) begin
       return;
     end
-    phase = 32'(longint'(source.ftw[channel]) * (session_read0 + frame - lmfc_c0));
-    phase += 32'(source.poff[channel]) << 16;
     sine_cosine(phase, table_q, sine, cosine);
     samples = stream_in[frame];
     mix(int'($signed(samples[63-32*channel-:16])), int'($signed(samples[47-32*channel-:16])), sine, cosine, mixed_i,
         mixed_q);
+  endfunction
+
+  // Mixer output of one channel for a data frame, at the NCO phase of its read cycle
+  function automatic void mixed_frame(input duc_case source, input int channel, input int frame,
+                                      input int table_q[256], output int mixed_i, output int mixed_q);
+    logic [31:0] phase;
+    phase = nco_phase(source.ftw[channel], session_read0 + frame);
+    phase += 32'(source.poff[channel]) << 16;
+    mixed_at_phase(channel, frame, phase, table_q, mixed_i, mixed_q);
+  endfunction
+
+  // Predict the delay-line outputs of both channels for data frames first to last from the stream input. The
+  // accumulators hold 0 at the data frames in align, ascending, and a frame before the first one counts from it.
+  // Because the phases are given by data frame, this needs no session timing and runs before the session starts.
+  function automatic void predict_stream(input logic [31:0] ftw[2], input logic [31:0] poff[2], input int delay[2],
+                                         input int align[$], input int first, input int last);
+    int table_q[256];
+    int branch;
+    int centre;
+    int lowest;
+    int reference;
+    int depth;
+    int index;
+    logic [31:0] phase;
+    int mixed_i[];
+    int mixed_q[];
+    int even_i[];
+    int even_q[];
+    int odd_i[];
+    int odd_q[];
+    longint sum_i;
+    longint sum_q;
+    int sample[4];
+    foreach (table_q[entry]) begin
+      table_q[entry] = quarter_wave(entry);
+    end
+    branch = halfband_branch(cfg_hb_taps);
+    centre = halfband_centre(cfg_hb_taps);
+    for (int channel = 0; channel < 2; channel++) begin
+      depth = (delay[channel] > DELAY_MAX) ? DELAY_MAX : delay[channel];
+      lowest = first - depth / 2 - branch - 2;
+
+      // Mix every frame that reaches the outputs
+      mixed_i = new[last - lowest + 1];
+      mixed_q = new[last - lowest + 1];
+      for (int frame = lowest; frame <= last; frame++) begin
+        reference = align[0];
+        foreach (align[entry]) begin
+          if (align[entry] <= frame) begin
+            reference = align[entry];
+          end
+        end
+        phase = 32'(longint'(ftw[channel]) * (frame - reference)) + (32'(poff[channel]) << 16);
+        mixed_at_phase(channel, frame, phase, table_q, mixed_i[frame-lowest], mixed_q[frame-lowest]);
+      end
+
+      // Interpolate, the even branch summed and the odd one the centre tap
+      even_i = new[last - lowest + 1];
+      even_q = new[last - lowest + 1];
+      odd_i = new[last - lowest + 1];
+      odd_q = new[last - lowest + 1];
+      for (int frame = lowest + branch; frame <= last; frame++) begin
+        sum_i = 0;
+        sum_q = 0;
+        for (int tap = 0; tap < branch; tap++) begin
+          sum_i += longint'(halfband_coefficient(cfg_hb_taps, tap)) * mixed_i[frame-lowest-tap];
+          sum_q += longint'(halfband_coefficient(cfg_hb_taps, tap)) * mixed_q[frame-lowest-tap];
+        end
+        even_i[frame-lowest] = sat16((sum_i + (1 << 14)) >>> 15);
+        even_q[frame-lowest] = sat16((sum_q + (1 << 14)) >>> 15);
+        odd_i[frame-lowest] = mixed_i[frame-lowest-centre];
+        odd_q[frame-lowest] = mixed_q[frame-lowest-centre];
+      end
+
+      // Delay the interleaved samples, even I and odd I, then even Q and odd Q
+      for (int frame = first; frame <= last; frame++) begin
+        for (int position = 0; position < 2; position++) begin
+          index = 2 * (frame - lowest) + position - depth;
+          sample[position] = (index % 2 == 0) ? even_i[index/2] : odd_i[index/2];
+          sample[position+2] = (index % 2 == 0) ? even_q[index/2] : odd_q[index/2];
+        end
+        stream_out[frame][127-64*channel-:64] = {16'(sample[0]), 16'(sample[1]), 16'(sample[2]), 16'(sample[3])};
+        stream_care[frame] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Fill data frames with a case's input, repeated, as one segment
+  function automatic void stream_fill(input duc_case source, input int first, input int count);
+    for (int frame = first; frame < first + count; frame++) begin
+      stream_in[frame] = source.in_frame[(frame-first)%source.frames];
+    end
+    segment_start.push_back(first);
+    segment_end.push_back(first + count);
   endfunction
 
   // Expected transmit words of a channel at delay 0 when its samples before frame first_on entered while it was off

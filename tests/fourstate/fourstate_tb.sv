@@ -8,7 +8,7 @@ module fourstate_tb;
   localparam realtime RX_PERIOD = 7.27ns;
   localparam realtime RX_PHASE = 2.5ns;
   localparam realtime APB_PERIOD = 20ns;
-  localparam int K = 32;
+  localparam int K = 16;
   localparam int DELAY = 512;
 
   // Unwritten delay SRAM entries are read until the write pointer has passed
@@ -23,6 +23,7 @@ module fourstate_tb;
   localparam int MIN_ZERO_FRAMES = 64;
   localparam int RUN_CYCLES = 1000;
 
+  localparam logic [11:0] ADDRESS_LINK_CFG = 12'h008;
   localparam logic [11:0] ADDRESS_DELAY0 = 12'h01C;
   localparam logic [11:0] ADDRESS_DELAY1 = 12'h020;
   localparam logic [11:0] ADDRESS_UPDATE = 12'h024;
@@ -355,31 +356,35 @@ module fourstate_tb;
     apb_armed = 1'b1;
     $display("fourstate: resets asserted at %0t, outputs checked from now on", $realtime);
 
-    // Release the register file and the lane receivers
+    // Release the register file, the lane receivers and the core
     #100ns;
     @(negedge apb_pclk);
     apb_presetn = 1'b1;
     @(negedge rx_clk);
     rx_rst_n = 1'b1;
-    $display("fourstate: APB and receive resets released at %0t", $realtime);
-
-    // Stage both delays while the core is still in reset
-    // Every DATA frame must leave while unwritten delay entries can still be
-    // read, so the core starts only once the slow APB writes are done.
-    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_007F);
-    apb_write(ADDRESS_DELAY0, DELAY);
-    apb_write(ADDRESS_DELAY1, DELAY);
-
-    // Release the core and load the shadow registers
     @(negedge core_clk);
     core_rst_n = 1'b1;
     core_cycle = 0;
-    $display("fourstate: core reset released at %0t", $realtime);
+    $display("fourstate: resets released at %0t", $realtime);
+
+    // Wait for the automatic load of the reset values
+    do begin
+      apb_read(ADDRESS_UPDATE, value);
+    end while (value[1] !== 1'b0);
+    $display("fourstate: automatic load done by core cycle %0d", core_cycle);
+
+    // Load both delays and a short multiframe
+    // Every DATA frame must leave while unwritten delay entries can still be
+    // read, so K is 16 to keep the ILAS short.
+    apb_write(ADDRESS_IRQ_ENABLE, 32'h0000_007F);
+    apb_write(ADDRESS_LINK_CFG, K - 1);
+    apb_write(ADDRESS_DELAY0, DELAY);
+    apb_write(ADDRESS_DELAY1, DELAY);
     apb_write(ADDRESS_UPDATE, 32'h1);
     do begin
       apb_read(ADDRESS_UPDATE, value);
     end while (value[1] !== 1'b0);
-    $display("fourstate: DELAY0 = DELAY1 = %0d loaded by core cycle %0d", DELAY, core_cycle);
+    $display("fourstate: K = %0d and DELAY0 = DELAY1 = %0d loaded by core cycle %0d", K, DELAY, core_cycle);
 
     // Let both DACs release SYNC~, then align with one SYSREF
     tx_sync_n = 2'b11;
