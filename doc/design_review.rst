@@ -147,3 +147,69 @@ design and stay open until then.
      - ``scan_out`` is gated with ``test_mode`` and is constant in ``func``.
      - Full sign-off timing in ``func`` after stitching, constrained check
        clean. Needs routing, open until then.
+
+Second review
+-------------
+
+A second review of the plan worked four cases on SYSREF, K and the resets of
+one domain through the plan, with nothing run. Each case now has a directed
+check in the testbench, and each check was seen to fail on a design that has
+the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 28 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A SYSREF at LMFC count 7 both aligns the LMFC, which would set LMFC
+       valid, and moves it, which would clear it. If clearing wins, a one-shot
+       SYSREF never brings the links up. If setting wins in DATA,
+       ``rx_sync_n`` is low too briefly for the host to take it as a
+       synchronization request, and the old release stays 7 cycles off.
+     - serious
+     - None needed. The plan already let an alignment set LMFC valid when it
+       was clear, and a move in DATA restarts the receive link, which holds
+       ``rx_sync_n`` low for at least K cycles and until both lanes have
+       dropped and regained code group sync. The transmit links send /K/
+       for at least K frames.
+     - ``test=sysref``: one SYSREF at count 7 after a core reset brings every
+       link up, and one in DATA restarts every link with the run's latency.
+       The host model takes a low under 8 cycles as an error report, and the
+       bench fails any such low.
+   * - S2
+     - With K = 32, a SYSREF every 1,024 cycles and FTW 0x12345678, every
+       edge moved the NCO phase reference, which the plan counted as a move.
+       Every link restarted once a period and 550 MS/s was lost.
+     - serious
+     - Every SYSREF still restarts both accumulators at 0, but only a move of
+       the LMFC clears LMFC valid and raises SYSREF_MOVED.
+     - ``test=sysref``: five periods of that SYSREF in DATA with no restart,
+       no event, no gap in 5,120 words a link, and the output against a phase
+       that restarts at each c0.
+   * - S3
+     - K is changed from 32 to 20 after the SYSREF, and the new K is loaded
+       at LMFC count 8. The counter then wraps 12 cycles off the SYSREF's
+       edges while LMFC valid stays set.
+     - serious
+     - None needed. A load that changes K already cleared LMFC valid until the
+       next SYSREF.
+     - ``test=k``: the links stay down for 2,000 cycles after the load, and
+       the next SYSREF brings them up on K = 20 edges with the run's latency.
+   * - S4
+     - A core reset alone left the shadows at their reset values (K = 32)
+       while the register file read K = 16, and nothing loaded them again.
+       An APB reset in mid load was thought to let a mix of old and reset
+       bits reach the shadows.
+     - serious
+     - The block loads the whole register file again by itself after either
+       reset, with BUSY at 1 until then, and after a core reset LMFC valid
+       waits for that load. The confirm step of the handshake already kept a
+       load whole across an APB reset.
+     - ``test=resets``: core reset with K = 16 staged and no software write,
+       an early SYSREF that must not bring the links up, and APB resets 0 to 6
+       cycles into a load, each followed by K = 32 behaviour.

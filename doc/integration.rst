@@ -239,10 +239,11 @@ Link partners
        and its RBD is set from the block's multiframe timing, which leaves the
        ports in cycles c0 + 2 + m K.
 
-SYSREF goes to the block and to both DACs from the same source. Use a
-one-shot SYSREF, or a periodic one whose period T (a multiple of K) makes
-FTW x T a multiple of 2^32 for both NCOs, because any other SYSREF moves an
-NCO phase and restarts every link.
+SYSREF goes to the block and to both DACs from the same source. It can be
+one-shot or periodic. A periodic SYSREF must have a period T that is a
+multiple of K, so that its edges fall on LMFC edges and the links stay up.
+Each edge also restarts both NCO phases at 0, which is a phase step in the
+output unless FTW x T is a multiple of 2^32 for that NCO.
 
 The latency is the same at every bring-up only if the release does not depend
 on the phase between ``rx_clk`` and ``core_clk``. From the host's ILAS timing
@@ -262,17 +263,23 @@ Reset sequence
 
 Each domain can later be reset alone. The Wrench-DUC interface specification,
 section Resets of one domain, says what the other domains then see. After a
-core reset you must load the configuration again, unless a load was in
-progress, which then completes after the reset. Events raised just after a
-reset can be lost, so read STATUS after any reset rather than rely on
-IRQ_STATUS alone.
+reset of either the core or the register file, the block loads the whole
+register file into the core by itself, and ``UPDATE.BUSY`` reads 1 until that
+load is done. After a core reset, send SYSREF again once BUSY has fallen,
+because the links stay down until a SYSREF after that load. After an APB
+reset the core takes the registers' reset values, so configure it again, and
+restart the links if they ran without scrambling, because SCR returns to 1 in
+DATA without a new ILAS.
+Events raised just after a reset can be lost, so read STATUS after any reset
+rather than rely on IRQ_STATUS alone.
 
 Software bring-up
 -----------------
 
 1. Wait until ``apb_pready`` is high, and check that ID reads 0x4455_4301.
    The first transfer can complete at the fourth ``apb_pclk`` edge after
-   ``apb_presetn`` rises.
+   ``apb_presetn`` rises. Read UPDATE until BUSY is 0, which marks the end
+   of the automatic load of the reset values.
 2. Configure. Write LINK_CFG with K - 1 and RBD, NCO0_FTW, NCO0_POFF, NCO1_FTW,
    NCO1_POFF, DELAY0 and DELAY1. Write CTRL with the channel enables and SCR,
    and with LINK0_EN, LINK1_EN and RX_EN at 0. The disabled links send zeros
@@ -291,5 +298,5 @@ Software bring-up
 A write to a configuration register or to UPDATE while BUSY is 1 is refused
 with an error, so always wait for BUSY to fall. While ``core_clk`` is stopped
 or the core is in reset, a load waits and BUSY stays 1. A later change of K
-needs a new SYSREF. A later change of FTW makes the next SYSREF restart the
-links, so change FTW before the SYSREF.
+needs a new SYSREF. A later change of FTW keeps the links up, and the next
+SYSREF restarts that NCO's phase at 0.
