@@ -27,11 +27,21 @@ export PLATFORM_TCL = $(FLOW_DIR)/grade.tcl
 
 # Corners
 # Repair sees the slow corner for setup and the fast one for hold. Synthesis
-# maps against the slow Liberty, where the period binds.
+# maps against the slow Liberty, where the period binds. The first routed run
+# lost up to 0.12 ns of hold slack from global-route estimates to sign-off at
+# the memory inputs, and the memories get their own margin after the tree
+# (flow/cts.tcl). The margin here serves every other endpoint.
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+
+# Slew and capacitance margins
+# Sign-off extracts the slow corner at maximum RC, which gave long nets in the
+# delay-line channels up to 30% more transition than the flow's estimates.
+# Every repair of slews and loads therefore aims 30% below the limits.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # Synthesis
 # The area script maps faster logic on this kit than the speed script, and the

@@ -3,11 +3,16 @@
 # Repair slews again after hold repair
 # The flow repairs slews before it repairs hold. The hold buffers and their
 # legalization then left 16 pins at up to 1.23 ns at the slow corner, against
-# the grade's 0.9 ns. The margin of 10% covers the step from global-route
-# estimates to extracted wires.
+# the grade's 0.9 ns. The first routed run still had 64 pins at up to 1.17 ns
+# after extraction at maximum RC, so this pass keeps the flow's 30% margin.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# Recover setup after the hold and slew buffers
+# The flow repairs setup ahead of hold, and the hold buffers load some drivers
+# of setup paths.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
 detailed_placement
 global_route -end_incremental
 

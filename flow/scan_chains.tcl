@@ -250,3 +250,6 @@ foreach {domain chains} $chain_domains {
   }
 }
 close $chain_report
+
+# Buffer the scan ports
+source [file join [file dirname [info script]] scan_ports.tcl]
