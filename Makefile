@@ -8,34 +8,53 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wrench_duc/base
 # Run OpenROAD-flow-scripts on this design
 # The core count and the router's seed are pinned, so that a run can be
 # repeated exactly.
+FLOW_SETTINGS = NUM_CORES=8 OR_SEED=42
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
-	NUM_CORES=8 \
-	OR_SEED=42
+	$(FLOW_SETTINGS)
+
+# Decide stages by content
+# A stage whose inputs are unchanged keeps its results, whatever their dates,
+# and a stage whose inputs changed runs again with every later stage.
+STAMPS = FLOW_HOME=$(FLOW_HOME) FLOW_WORK=$(FLOW_WORK) FLOW_SETTINGS="$(FLOW_SETTINGS)" python3 scripts/flow_stamps.py
 
 .PHONY: ci synth floorplan place cts route final gds signoff check-floorplan check-floorplan-only check-flow cases check-cases cell-count picture fourstate scan-shift trunk-report clock-transitions derate-report
 
 synth:
+	$(STAMPS) prepare
 	$(ORFS) synth
+	$(STAMPS) record synth
 
 floorplan:
+	$(STAMPS) prepare
 	$(ORFS) floorplan
+	$(STAMPS) record floorplan
 
 place:
+	$(STAMPS) prepare
 	$(ORFS) place
+	$(STAMPS) record place
 
 cts: place
+	$(STAMPS) prepare
 	$(ORFS) cts
+	$(STAMPS) record cts
 
 route: cts
+	$(STAMPS) prepare
 	$(ORFS) route
+	$(STAMPS) record route
 
 final: route
+	$(STAMPS) prepare
 	$(ORFS) finish
+	$(STAMPS) record final
 
 gds: final
+	$(STAMPS) prepare
 	$(ORFS) gds
+	$(STAMPS) record final
 
 # Sign off the routed layout
 # The configuration reads the flow's netlist, database and GDS, so the whole

@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+"""Flow stage stamps by content"""
+
+import argparse
+import hashlib
+import json
+import os
+import sys
+import time
+
+PROJECT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+WORK = os.environ.get("FLOW_WORK", os.path.join(PROJECT, "build/flow"))
+RESULTS = os.path.join(WORK, "results/ihp-sg13g2/wrench_duc/base")
+STAMPS = os.path.join(WORK, "stamps")
+
+# Stages in flow order, each with its own inputs and the prefixes of its results
+STAGES = [
+    ("synth", ["flow/config.mk", "flow/grade.tcl", "constraints/wrench_duc_func.sdc"], ["1_"]),
+    ("floorplan", ["flow/floorplan.tcl", "flow/pins.tcl", "flow/pdn.tcl", "flow/scan.tcl",
+                   "flow/density.tcl", "flow/tracks.tcl", "flow/fastroute.tcl"], ["2_"]),
+    ("place", ["flow/scan_chains.tcl", "flow/scan_ports.tcl"], ["3_", "scan_chains.txt"]),
+    ("cts", ["flow/cts.tcl", "flow/clock_sinks.tcl", "flow/sram_clock.tcl", "flow/sram_join.tcl",
+             "flow/trunk.tcl"], ["4_"]),
+    ("route", ["flow/global_route.tcl"], ["5_", "route.guide"]),
+    ("final", [], ["6_"]),
+]
+
+
+def design_files():
+    with open(os.path.join(PROJECT, "design.json")) as handle:
+        design = json.load(handle)
+    return ["design.json"] + design["files"]
+
+
+def stage_hashes():
+    """Chain each stage's hash onto the one before it"""
+    hashes = {}
+    previous = os.environ.get("FLOW_HOME", "") + " " + os.environ.get("FLOW_SETTINGS", "")
+    for name, inputs, _ in STAGES:
+        digest = hashlib.sha256(previous.encode())
+        files = inputs + (design_files() if name == "synth" else [])
+        for path in files:
+            with open(os.path.join(PROJECT, path), "rb") as handle:
+                digest.update(path.encode())
+                digest.update(handle.read())
+        previous = digest.hexdigest()
+        hashes[name] = previous
+    return hashes
+
+
+def results_of(prefixes):
+    if not os.path.isdir(RESULTS):
+        return []
+    return sorted(entry for entry in os.listdir(RESULTS) if any(entry.startswith(prefix) for prefix in prefixes))
+
+
+def read_stamp(name):
+    path = os.path.join(STAMPS, name)
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        return handle.read().strip()
+
+
+def prepare():
+    """Keep stages whose inputs are unchanged and drop the rest"""
+    hashes = stage_hashes()
+    moment = time.time() - 3600
+    keep = True
+    for name, _, prefixes in STAGES:
+        files = results_of(prefixes)
+        if keep and files and read_stamp(name) == hashes[name]:
+            # Give the kept results increasing dates, so that make skips them
+            for entry in files:
+                moment += 1
+                os.utime(os.path.join(RESULTS, entry), (moment, moment))
+            print(f"flow_stamps: {name} kept, its inputs are unchanged")
+            continue
+        if keep:
+            print(f"flow_stamps: {name} and later stages run again")
+        keep = False
+        for entry in files:
+            os.remove(os.path.join(RESULTS, entry))
+        stamp = os.path.join(STAMPS, name)
+        if os.path.exists(stamp):
+            os.remove(stamp)
+
+
+def record(target):
+    """Stamp every stage up to the target that has its results"""
+    hashes = stage_hashes()
+    os.makedirs(STAMPS, exist_ok=True)
+    for name, _, prefixes in STAGES:
+        if not results_of(prefixes):
+            print(f"flow_stamps: {name} has no results, nothing stamped from here")
+            return
+        with open(os.path.join(STAMPS, name), "w") as handle:
+            handle.write(hashes[name] + "\n")
+        if name == target:
+            print(f"flow_stamps: stamped up to {name}")
+            return
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["prepare", "record"])
+    parser.add_argument("stage", nargs="?", choices=[name for name, _, _ in STAGES])
+    arguments = parser.parse_args()
+    if arguments.action == "prepare":
+        prepare()
+    elif arguments.stage is None:
+        sys.exit("flow_stamps: record needs a stage")
+    else:
+        record(arguments.stage)
+
+
+if __name__ == "__main__":
+    main()
