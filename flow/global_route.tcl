@@ -6,6 +6,15 @@
 # the grade's 0.9 ns. The first routed run still had 64 pins at up to 1.17 ns
 # after extraction at maximum RC, so this pass keeps the flow's 30% margin.
 global_route -start_incremental
+
+# Count Metal5 beside the memory straps
+# Over the memories the only free layer is Metal5, between the grid's Metal5
+# straps, and delay-line nets that go round a memory run there for up to
+# 640 um. Their extracted capacitance was about twice the platform's Metal5
+# estimate (8.57e-5 pF per um), which left 17 pins at up to 1.35 ns at
+# sign-off after this pass had estimated 0.63 ns. This pass counts Metal5 at
+# twice that capacitance.
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.714862E-04
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 

@@ -76,3 +76,21 @@ Runs
      - 0
      - 0 router markers, 1 antenna fault
      - 6 delay cells added
+   * - 006 repair order, two trials on the netlist of 003
+     - 669babf flow, 50173ac RTL
+     - global routing
+     - -0.150 and -0.20 (global-route estimate)
+     - -0.6 and -1.16
+     - +0.080 (flow margin)
+     - 0
+     - not routed
+     - 52% at placement
+   * - 007 new RTL to GDS, full sign-off (SIGNOFF FAIL, 27 checks pass)
+     - 761749c RTL, 669babf flow
+     - GDS, full sign-off
+     - +0.124
+     - 0
+     - +0.026 (fast), +0.119 (typical), +0.236 (slow)
+     - 0
+     - 0 router markers, 0 drc markers
+     - 1,188,927 um2, 56%

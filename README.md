@@ -6,25 +6,30 @@ Wrench-DUC is the two-channel JESD204B interpolating digital upconverter of a DA
 
 ## Targets and results
 
-The block is not signed off. It has been routed to GDS and run through the whole sign-off once (runs/003_route.rst, commit 50173ac): 26 checks pass, among them drc, lvs, equiv, crossings and ir, and the verdict is SIGNOFF FAIL on hold at six SRAM inputs, slews in the delay lines, ten unbuffered scan ports, three clock pins and the record. Every miss stands in signoff/pending with its figure.
+The block is not signed off. The frozen RTL has been taken to GDS and through the whole sign-off (runs/007_freeze_route.rst): 27 checks pass, among them drc, lvs, equiv, crossings, slack in both modes at every corner, clocks and ir, and the verdict is SIGNOFF FAIL on 17 data pins over the 0.9 ns slew limit in the delay lines. The project's trunk report also fails on 1,107 um of clock trunk off Metal4 and Metal5. Every miss stands in signoff/pending with its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C, late derate 1.134) | 7.27 ns, setup slack >= 0 | +0.092 ns, routed and extracted (+0.598 ns after placement) | signoff, runs/003_route.rst, 50173ac |
-| output rate | at least 550 MS/s complex | 550.2 MS/s (testbench, workload run) | signoff bench, 99e6028 |
-| latency, release to first TX octet | at most 32 cycles, equal after every SYSREF | 15 cycles in every run, spread 0 | signoff bench, 99e6028 |
-| logic cells | about 32,000 | 32,127 (HB_TAPS 15) | runs/001_first_synthesis.rst, fce35f9 |
-| outline | 2:1, 52% starting utilization | core 2,064.96 x 1,035.72 um, 52.4% after placement | runs/002_placement.rst |
-| pins by edge, macros R0/MX, chains | as planned | 31 of 31 floorplan checks pass | runs/002_placement.rst |
-| hold at slow and fast corners | >= 0 | +0.004 ns slow; open: -0.074 ns fast at six SRAM inputs, -0.041 ns typical | signoff, runs/003_route.rst |
-| clock transition, data transition | 0.5 ns, 0.9 ns | clock 0.393 ns; open: 64 data pins up to 1.17 ns in the delay lines | signoff, make clock-transitions |
-| trunk routing on Metal4 and Metal5 at the double rule | all trunk length | open: 1,023 of 66,995 um off Metal4 and Metal5 near pins | make trunk-report, runs/003_route.rst |
+| core clock at the slow corner (1.08 V, 125 C, late derate 1.134) | 7.27 ns, setup slack >= 0 | +0.124 ns, routed and extracted | signoff, runs/007_freeze_route.rst |
+| hold at the slow, typical and fast corners | >= 0 | +0.236, +0.119 and +0.026 ns in both modes | signoff, runs/007_freeze_route.rst |
+| output rate | at least 550 MS/s complex | 550.2 MS/s (testbench, workload run) | signoff bench, runs/007_freeze_route.rst |
+| latency, release to first TX octet | at most 32 cycles, equal after every SYSREF | 15 cycles in every run, spread 0 | signoff bench, runs/007_freeze_route.rst |
+| logic cells | about 32,000 | 31,665 (HB_TAPS 15) | make cell-count, runs/007_freeze_route.rst |
+| outline | 2:1, 52% starting utilization | die 2,085.12 x 1,058.40 um, 52% after placement, 56% routed | runs/007_freeze_route.rst |
+| pins by edge, macros R0/MX, chains | as planned | 31 of 31 floorplan checks pass | make check-floorplan, runs/007_freeze_route.rst |
+| clock transition | 0.5 ns on clock nets, 150 ps at the clock pins (typical) | 0.294 ns; 59 ps | make clock-transitions, signoff clocks |
+| data transition | 0.9 ns | open: 17 pins up to 1.354 ns in the delay lines | signoff electrical, runs/007_freeze_route.rst |
+| trunk routing on Metal4 and Metal5 at the double rule | all trunk length apart from pin access | open: 1,107 of 75,917 um off Metal4 and Metal5 | make trunk-report, runs/007_freeze_route.rst |
 | late aging derate as read | 1.134 on cells, 0.95 early, nets 5% | 1.134, 0.95, 1.05 and 0.95 in both modes | make derate-report |
-| static IR drop | within 3% per rail | 0.20% (2.4 mV at 126.8 mW) | signoff ir, runs/003_route.rst |
-| coverage | 90% of lines and branches | 99.51% of lines, 98.81% of branches | signoff --only coverage, c3b9c4e |
-| mutants | 85% of 30 and 70% of 20 control mutants caught | 30 of 30 and 19 of 20; the survivor writes zero into a delay SRAM entry during reset, which nothing can observe | signoff --only mutants, c3b9c4e |
-| no unknown control output after reset (four-state, delay 512, TX before receive link) | none | none in 385 zero frames and 369 data frames per lane | make fourstate, 68d403b |
-| scan shift through all eight chains | every chain | 8 of 8 (567, 566, 566, 567, 566, 566, 300 and 246 flops) on the placed and on the routed netlist | make scan-shift, scripts/signoff_all.sh |
+| static IR drop | within 3% per rail | 0.20% at 126.1 mW | signoff ir, runs/007_freeze_route.rst |
+| coverage | 90% of lines and branches | 99.68% of lines, 98.96% of branches | signoff coverage, e9c0f49 |
+| mutants | 85% of 30 and 70% of 20 control mutants caught | 30 of 30 and 18 of 20; the commits e9c0f49 and c3b9c4e say why no test reaches the two survivors | signoff mutants, e9c0f49 |
+| no unknown control output after reset (four-state, delay 512, TX before receive link) | none | none in 321 zero frames and 436 data frames per lane | make fourstate, e9c0f49 |
+| scan shift through all eight chains | every chain | 8 of 8 on the placed and on the routed netlist | make scan-shift, runs/007_freeze_route.rst |
+
+## RTL freeze
+
+The RTL is frozen at commit 761749c. The 52% starting utilization gave a die of 2,085.12 x 1,058.40 um (2,206,890 um2) around a core of 2,064.96 x 1,035.72 um. Any later RTL change needs a reason from a report, a review or a failing test, and is named with it in its commit.
 
 ## Documents
 
@@ -56,4 +61,6 @@ Other targets:
 | `make check-flow` | fails the placed database on constraint, macro or supply faults |
 | `make fourstate`, `make scan-shift` | the four-state start-up run and the scan shift simulation |
 | `make cts`, `make route`, `make final`, `make gds`, `make signoff` | the flow after placement, and the whole sign-off run |
+
+Each flow target first compares a hash of each stage's inputs (RTL, constraints, settings and the stage's own scripts) with the one stored beside build/flow when the stage last ran. A stage whose inputs are unchanged keeps its results whatever their dates, and a stage whose inputs changed runs again with every stage after it.
 | `make cell-count` | logic cells by unit from the synthesis statistics |
