@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # and a stage whose inputs changed runs again with every later stage.
 STAMPS = FLOW_HOME=$(FLOW_HOME) FLOW_WORK=$(FLOW_WORK) FLOW_SETTINGS="$(FLOW_SETTINGS)" python3 scripts/flow_stamps.py
 
-.PHONY: ci synth floorplan place cts route final gds signoff check-floorplan check-floorplan-only check-flow cases check-cases cell-count picture fourstate scan-shift trunk-report clock-transitions derate-report
+.PHONY: ci synth floorplan place cts route final gds signoff views check-floorplan check-floorplan-only check-flow cases check-cases cell-count picture fourstate scan-shift trunk-report clock-transitions derate-report
 
 synth:
 	$(STAMPS) prepare
@@ -61,6 +61,11 @@ gds: final
 # flow runs first. The project's own scripts follow the command.
 signoff: gds
 	scripts/signoff_all.sh
+
+# Write the hand-off views
+# The views take the sign-off extraction, so the sign-off command runs first.
+views: gds
+	scripts/write_views.sh
 
 check-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan-only

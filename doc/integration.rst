@@ -134,7 +134,9 @@ rules. Your fill step covers the block's area, TopMetal1 included.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+``make views`` writes every view from the routed database into build/views.
+It takes the parasitics of the sign-off run, so run the sign-off command on
+the routed block first.
 
 .. list-table::
    :header-rows: 1

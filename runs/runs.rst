@@ -94,3 +94,12 @@ Runs
      - 0
      - 0 router markers, 0 drc markers
      - 1,188,927 um2, 56%
+   * - 008 Metal5 counted twice in the last slew pass, full sign-off
+     - 761749c RTL, 4407b22 flow
+     - GDS, full sign-off
+     - +0.119
+     - 0
+     - +0.028 (fast), +0.126 (typical), +0.240 (slow)
+     - 0
+     - 0 router markers, 0 drc markers
+     - 1,189,170 um2, 56%

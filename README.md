@@ -6,26 +6,26 @@ Wrench-DUC is the two-channel JESD204B interpolating digital upconverter of a DA
 
 ## Targets and results
 
-The block is not signed off. The frozen RTL has been taken to GDS and through the whole sign-off (runs/007_freeze_route.rst): 27 checks pass, among them drc, lvs, equiv, crossings, slack in both modes at every corner, clocks and ir, and the verdict is SIGNOFF FAIL on 17 data pins over the 0.9 ns slew limit in the delay lines. The project's trunk report also fails on 1,107 um of clock trunk off Metal4 and Metal5. Every miss stands in signoff/pending with its figure.
+The frozen RTL has been taken to GDS, and the whole sign-off run on that layout ends in SIGNOFF PASS with 31 checks passing, among them drc, lvs, equiv, crossings, slack in both modes at every corner, clocks, electrical and ir (runs/008_metal5_slew.rst). The block is still not signed off, because the project's own trunk report fails on 1,057 um of clock trunk off Metal4 and Metal5, which stands in signoff/pending with its cause.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C, late derate 1.134) | 7.27 ns, setup slack >= 0 | +0.124 ns, routed and extracted | signoff, runs/007_freeze_route.rst |
-| hold at the slow, typical and fast corners | >= 0 | +0.236, +0.119 and +0.026 ns in both modes | signoff, runs/007_freeze_route.rst |
-| output rate | at least 550 MS/s complex | 550.2 MS/s (testbench, workload run) | signoff bench, runs/007_freeze_route.rst |
-| latency, release to first TX octet | at most 32 cycles, equal after every SYSREF | 15 cycles in every run, spread 0 | signoff bench, runs/007_freeze_route.rst |
+| core clock at the slow corner (1.08 V, 125 C, late derate 1.134) | 7.27 ns, setup slack >= 0 | +0.119 ns, routed and extracted | signoff, runs/008_metal5_slew.rst |
+| hold at the slow, typical and fast corners | >= 0 | +0.240, +0.126 and +0.028 ns in both modes | signoff, runs/008_metal5_slew.rst |
+| output rate | at least 550 MS/s complex | 550.2 MS/s (testbench, workload run) | signoff bench, runs/008_metal5_slew.rst |
+| latency, release to first TX octet | at most 32 cycles, equal after every SYSREF | 15 cycles in every run, spread 0 | signoff bench, runs/008_metal5_slew.rst |
 | logic cells | about 32,000 | 31,665 (HB_TAPS 15) | make cell-count, runs/007_freeze_route.rst |
 | outline | 2:1, 52% starting utilization | die 2,085.12 x 1,058.40 um, 52% after placement, 56% routed | runs/007_freeze_route.rst |
 | pins by edge, macros R0/MX, chains | as planned | 31 of 31 floorplan checks pass | make check-floorplan, runs/007_freeze_route.rst |
-| clock transition | 0.5 ns on clock nets, 150 ps at the clock pins (typical) | 0.294 ns; 59 ps | make clock-transitions, signoff clocks |
-| data transition | 0.9 ns | open: 17 pins up to 1.354 ns in the delay lines | signoff electrical, runs/007_freeze_route.rst |
-| trunk routing on Metal4 and Metal5 at the double rule | all trunk length apart from pin access | open: 1,107 of 75,917 um off Metal4 and Metal5 | make trunk-report, runs/007_freeze_route.rst |
+| clock transition | 0.5 ns on clock nets, 150 ps at the clock pins (typical) | 0.284 ns; 59 ps | make clock-transitions, signoff clocks, runs/008_metal5_slew.rst |
+| data transition | 0.9 ns | 0.826 ns at the slow corner | signoff electrical, runs/008_metal5_slew.rst |
+| trunk routing on Metal4 and Metal5 at the double rule | all trunk length apart from pin access | open: 1,057 of 75,954 um off Metal4 and Metal5 | make trunk-report, runs/008_metal5_slew.rst |
 | late aging derate as read | 1.134 on cells, 0.95 early, nets 5% | 1.134, 0.95, 1.05 and 0.95 in both modes | make derate-report |
-| static IR drop | within 3% per rail | 0.20% at 126.1 mW | signoff ir, runs/007_freeze_route.rst |
+| static IR drop | within 3% per rail | 0.19% on VDD and 0.10% on VSS at 126.1 mW | signoff ir, runs/008_metal5_slew.rst |
 | coverage | 90% of lines and branches | 99.68% of lines, 98.96% of branches | signoff coverage, e9c0f49 |
 | mutants | 85% of 30 and 70% of 20 control mutants caught | 30 of 30 and 18 of 20; the commits e9c0f49 and c3b9c4e say why no test reaches the two survivors | signoff mutants, e9c0f49 |
 | no unknown control output after reset (four-state, delay 512, TX before receive link) | none | none in 321 zero frames and 436 data frames per lane | make fourstate, e9c0f49 |
-| scan shift through all eight chains | every chain | 8 of 8 on the placed and on the routed netlist | make scan-shift, runs/007_freeze_route.rst |
+| scan shift through all eight chains | every chain | 8 of 8 on the placed and on the routed netlist | make scan-shift, runs/008_metal5_slew.rst |
 
 ## RTL freeze
 
@@ -64,3 +64,4 @@ Other targets:
 
 Each flow target first compares a hash of each stage's inputs (RTL, constraints, settings and the stage's own scripts) with the one stored beside build/flow when the stage last ran. A stage whose inputs are unchanged keeps its results whatever their dates, and a stage whose inputs changed runs again with every stage after it.
 | `make cell-count` | logic cells by unit from the synthesis statistics |
+| `make views` | the hand-off views in build/views: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF of each corner from the sign-off extraction, and the SDC of each mode |
