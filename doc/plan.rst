@@ -838,6 +838,40 @@ Uncertainty
 The clock uncertainty is 220 ps for setup and 50 ps for hold, for every clock
 in both modes.
 
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow repairs to margins beyond the sign-off limits, because its estimates
+before detailed routing are optimistic in three known places. The figures come
+from the routed runs 003 and 007.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Margin
+     - Value
+     - Reason
+   * - hold, every endpoint
+     - 0.08 ns
+     - small losses from estimates to extraction at the fast corner
+   * - hold, memory inputs
+     - 0.2 ns of hold uncertainty on the memory clock pins, from the tree on
+     - up to 0.12 ns lost at the memory inputs, whose hold time of about
+       0.26 ns meets minimum-RC wires only at sign-off
+   * - slew and capacitance
+     - 30% and 20% below the limits
+     - up to 30% more transition after extraction at maximum RC
+   * - Metal5 capacitance in the last slew pass
+     - twice the platform's figure
+     - delay-line nets that go round a memory run on Metal5 between the
+       grid's Metal5 straps, where extraction gave twice the estimate
+
+After the tree, clock wires are estimated on Metal4, where the trunks run,
+because the platform's clock wire estimate has four times its resistance and
+makes the gated branches look up to 0.6 ns late. A register that the tree
+builder leaves on an inner tree net gets its own buffer of the leaf cell.
+
 Clock latency and skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
