@@ -11,8 +11,10 @@ interface specification, and a change of the architecture gets the same
 review.
 
 Testbench runs are named by their plusarg, for example ``+test=ilas``. A
-finding is closed when its covering run passes. R11 and R12 need a routed
-design and stay open until then.
+finding is closed when its covering run passes. R12 is closed by the full
+sign-off of run 008. R11 is still open, because the trunk report finds
+1,057 um of trunk off Metal4 and Metal5 in pin-side jogs after detailed
+routing (run 008).
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +139,8 @@ design and stay open until then.
      - Trunk rule and the Metal4 to Metal5 range on all three clocks. The
        trunk report covers every root.
      - Trunk report after detailed routing, with zero length off Metal4 and
-       Metal5 at the double rule for each clock. Needs routing, open until
-       then.
+       Metal5 at the double rule for each clock. Open: 1,057 of 75,954 um
+       off Metal4 and Metal5 in run 008.
    * - R12
      - After stitching, ``scan_out`` is a functional flip-flop's output that
        toggles in ``func`` with no output delay, so the constrained check
@@ -146,7 +148,7 @@ design and stay open until then.
      - moderate
      - ``scan_out`` is gated with ``test_mode`` and is constant in ``func``.
      - Full sign-off timing in ``func`` after stitching, constrained check
-       clean. Needs routing, open until then.
+       clean. Closed: clean in run 008.
 
 Second review
 -------------
