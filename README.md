@@ -49,7 +49,7 @@ The test command is:
 
     make ci
 
-It runs the reference model's self-checks, checks that the committed cases equal freshly generated ones, runs `signoff run signoff/wrench_duc.toml --only lock,design,bench,coverage,mutants` and the four-state start-up run, takes the flow through placement, fails the placed database on unmatched constraints, unconstrained endpoints, illegal placement or an unconnected supply, and runs `signoff run --early`, the floorplan check and the scan shift simulation on it. Its steps took 1,069 s (about 18 minutes) in the last clean run on this machine. `.ci/run` installs the system packages it needs and calls it.
+It runs the reference model's self-checks, checks that the committed cases equal freshly generated ones, runs `signoff run signoff/wrench_duc.toml --only lock,design,bench,coverage,mutants` and the four-state start-up run, takes the flow through placement, fails the placed database on unmatched constraints, unconstrained endpoints, illegal placement or an unconnected supply, and runs `signoff run --early`, the floorplan check and the scan shift simulation on it. Its steps took 1,494 s (about 25 minutes, against an aim of 20) in the last clean run on this machine, of which global placement took 518 s. `.ci/run` installs the system packages it needs and calls it.
 
 Other targets:
 
