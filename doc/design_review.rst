@@ -12,10 +12,11 @@ review.
 
 Testbench runs are named by their plusarg, for example ``+test=ilas``. A
 finding is closed when its covering run passes. R12 is closed by the full
-sign-off of run 008 and again by the release run 011. R11 is still open,
-because the trunk report of run 011 finds 1,057 um of trunk off Metal4 and
-Metal5, mostly Metal3 joins between neighbouring trunk buffers, after four
-routing attempts that did not give a clean layout (runs 009 and 010).
+sign-off of run 008 and again by runs 012 and 014 (release 1.0). R11 is
+still open, because the trunk report of release 1.0 finds 1,057 um of trunk
+off Metal4 and Metal5, mostly Metal3 joins between neighbouring trunk
+buffers, after five routing attempts that did not give a clean layout
+(runs/010_trunk_first.rst).
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +142,7 @@ routing attempts that did not give a clean layout (runs 009 and 010).
        trunk report covers every root.
      - Trunk report after detailed routing, with zero length off Metal4 and
        Metal5 at the double rule for each clock. Open: 1,057 of 75,954 um
-       off Metal4 and Metal5 in run 011. Routing the trunks alone first put
+       off Metal4 and Metal5 in runs 011, 012 and 014 (release 1.0). Routing the trunks alone first put
        all of them on Metal4 and Metal5 but left shorts at ten trunk via
        stacks (run 010).
    * - R12

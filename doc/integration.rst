@@ -11,8 +11,10 @@ Wrench-DUC interface specification, and the derivation of sizes and budgets in
 the Wrench-DUC specification and plan.
 
 The figures that depend on the layout (size, clock insertion delays, power,
-IR drop) are planned values until the routed block has been signed off. The
-views listed below carry the measured ones.
+IR drop, margins) are measured on release 1.0, whose layout comes from run
+014 (commit 2b59dab). Run 012 (commit 7795c5b) built the same database bit
+for bit, so a figure that names run 012 holds for release 1.0 unchanged. The
+views listed below were written from run 014.
 
 Pins and edges
 --------------
@@ -115,21 +117,21 @@ hold checks at the block need it from your wires.
      - Shortest insertion delay, rise / fall (ns)
      - Longest insertion delay, rise / fall (ns)
    * - ``core_clk``
-     - 1.993 / 1.976
-     - 2.396 / 2.483
+     - 2.025 / 2.000
+     - 2.373 / 2.462
    * - ``rx_clk``
-     - 0.987 / 0.941
-     - 1.214 / 1.268
+     - 1.012 / 0.960
+     - 1.201 / 1.256
    * - ``apb_pclk``
-     - 0.850 / 0.823
-     - 0.975 / 0.929
+     - 0.870 / 0.838
+     - 0.956 / 0.917
 
 The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-of the slow corner's Liberty view from the trial of the hand-off (run 013), on
-the database of run 011's fallback, whose clock tree and routing equal the
-release run 012's, written with the kit's cell Liberty. The views of the
-release itself are still to be written (run 013). The Liberty view of each
-corner carries that corner's values.
+of the slow corner's Liberty view of release 1.0 (run 014), written from the
+platform's cell Liberty that the flow and sign-off read. The Liberty view of
+each corner carries that corner's values: ``core_clk`` 1.274 to 1.623 ns at
+the typical corner and 0.863 to 1.138 ns at the fast corner
+(runs/014_release_views.rst).
 
 Power
 -----
@@ -167,7 +169,7 @@ IR-drop share
 
 The block's own static drop is within 3% of the supply on each rail, measured
 from the feed points to the cells and macros at the workload's power. The
-planned drop is under 2 mV. The release run 012 measured 2.33 mV (0.19%) on
+planned drop is under 2 mV. Run 012, whose database release 1.0 repeats, measured 2.33 mV (0.19%) on
 ``VDD`` and 1.21 mV (0.10%) on ``VSS`` at 126.1 mW, the typical-corner power of
 the testbench's workload run, fed at the 270 ``VDD`` and 280 ``VSS`` points
 above.
@@ -217,6 +219,16 @@ the routed block first.
      - parasitics for each corner, maximum RC at slow and minimum RC at fast
    * - SDC
      - one file for each mode, ``func`` and ``shift``
+
+For release 1.0 the views are wrench_duc.gds, wrench_duc.v, wrench_duc.lef,
+wrench_duc_slow.lib, wrench_duc_typ.lib, wrench_duc_fast.lib, the SPEF of
+each corner under the same names, wrench_duc_func.sdc and
+wrench_duc_shift.sdc, written by ``make views`` in run 014. Each was loaded
+once with the kit's tools there: the GDS and LEF with KLayout and the kit's
+technology and map file, the LEF with OpenROAD on the kit's technology LEF,
+and the Liberty, netlist, SPEF and SDC with OpenSTA, which timed the netlist
+to the sign-off's slack at the slow corner and in every hold check
+(runs/014_release_views.rst).
 
 Constraints and the grade
 -------------------------
@@ -273,7 +285,7 @@ The port budgets of the block in ``func`` are:
 Margins at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-The release run 012 left these margins inside the budgets above, in mode
+Run 012, whose database release 1.0 repeats, left these margins inside the budgets above, in mode
 ``func`` with the sign-off parasitics (the reports of ``make reports``). A
 positive figure is time that the block does not use, beyond the outside
 delay that the constraints give the chip.

@@ -1,6 +1,9 @@
 Hand-off views, loaded with the kit's tools
 ===========================================
 
+This record is a trial. The views of release 1.0 were written and loaded in
+run 014 (runs/014_release_views.rst), whose figures replace the ones below.
+
 The views of the release run 012 were not written. ``make views`` then
 depended on the GDS target, which reran the final stage in the release clone,
 because the kept stages' logs were dated after their results. The rerun wrote

@@ -184,3 +184,12 @@ Runs
      - 0
      - as run 012
      - as run 012
+   * - 014 release 1.0, clean clone of the release inputs, full sign-off (SIGNOFF PASS, 31 checks; trunk report fails), views and reports
+     - 2b59dab
+     - GDS, full sign-off, views, reports
+     - +0.119
+     - 0
+     - +0.028 (fast), +0.126 (typical), +0.240 (slow)
+     - 0
+     - 0 router markers, 0 drc markers
+     - 1,189,170 um2, 56%

@@ -2,43 +2,45 @@
 
 Wrench-DUC is the two-channel JESD204B interpolating digital upconverter of a DAC bridge chip. It takes two receive lanes from the host FPGA, mixes each complex channel with its own NCO, interpolates it by two in a halfband filter, delays it by up to 512 output samples, and sends four transmit lanes to two DACs, 550 MS/s complex in total. It is implemented as one flat block, `wrench_duc`, on IHP SG13G2 at the long-life grade (slow corner 1.08 V, 125 C, 8% aging derate on top of 5% OCV) at 137.5 MHz, with six two-port 256x32 SRAMs.
 
-![Routed layout of run 012](runs/layout_route.png)
+![Routed layout of release 1.0 (run 014)](runs/layout_route.png)
 
 ## Status
 
-The layout of this revision comes from run 012, a `make signoff` of commit 7795c5b from a fresh clone with an empty `build/`. Later commits change only documents, run records, the scripts of `make views` and `make reports`, the Makefile's `views` and `reports` targets and the dating of kept results in the stage stamps, none of which changes a stage's inputs. Release 1.0 is not made yet, because the hand-off views of run 012 are still to be written (runs/013_views_load.rst).
+**Release 1.0** is the tag `v1.0`. Its build inputs (RTL, constraints, flow scripts, settings and stage scripts) are those of commit 2b59dab, and its layout comes from run 014, a `make signoff` of 2b59dab in a fresh clone with an empty `build/`, followed there by `make views` and `make reports` (runs/014_release_views.rst). The commits after 2b59dab up to the tag change only documents and run records. Run 014 rebuilt, bit for bit, the database of run 012 (commit 7795c5b, the same build inputs).
 
-The sign-off command ends that run in SIGNOFF PASS with 31 checks passing, among them drc, lvs, equiv, crossings, slack in both modes at every corner, clocks, electrical and ir. Six of the project's seven scripts pass (cell count, floorplan, derates, clock transitions, four-state and scan shift). **The block is not signed off**, because the trunk report fails: 1,057 um of the 75,954 um of clock trunk away from pin access runs on Metal2 and Metal3. Five different attempts to keep the router off those layers are recorded in runs/010_trunk_first.rst. The first routed every trunk on Metal4 and Metal5 but left shorts at ten trunk via stacks that the router could not clear, and none of the others gave a clean layout at the flow's pinned thread count, so the flow keeps the routing of run 009, and the miss stands in signoff/pending with its figure and cause.
+The sign-off command ends run 014 in SIGNOFF PASS with 31 checks passing, among them drc, lvs, equiv, crossings, slack in both modes at every corner, clocks, electrical and ir. Six of the project's seven scripts pass (cell count, floorplan, derates, clock transitions, four-state and scan shift). **The block is not signed off**, because the trunk report fails: 1,057 um of the 75,954 um of clock trunk away from pin access runs on Metal2 and Metal3. Five different attempts to keep the router off those layers are recorded in runs/010_trunk_first.rst. The first routed every trunk on Metal4 and Metal5 but left shorts at ten trunk via stacks that the router could not clear, and none of the others gave a clean layout at the flow's pinned thread count, so the flow keeps the routing of run 009, and the miss stands in signoff/pending with its figure and cause. Release 1.0 is handed over with that miss stated.
+
+The hand-off views of release 1.0 (GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode) are written by `make views` after `make signoff`; each was loaded once with the kit's tools in run 014. doc/integration.rst gives the chip team the measured figures.
 
 ## Targets and results
 
-Every figure below is from run 012 (commit 7795c5b) unless the row names another run.
+Every figure below is from run 014 (commit 2b59dab, release 1.0) unless the row names another run. Run 012 (commit 7795c5b) gave the same figures on the same database.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C, late derate 1.134) | 7.27 ns, setup slack >= 0 | +0.119 ns, routed and extracted | signoff slack, run 012 |
-| hold at the slow, typical and fast corners | >= 0 | +0.240, +0.126 and +0.028 ns in both modes | signoff slack, run 012 |
-| output rate | at least 550 MS/s complex | 550.2 MS/s (testbench, workload run) | signoff bench, run 012 |
-| latency, release to first TX octet | at most 32 cycles, equal after every SYSREF | 15 cycles in every run, spread 0 | signoff bench, run 012 |
-| logic cells | about 32,000 | 31,665 (HB_TAPS 15) | make cell-count, run 012 |
-| outline | 2:1, 52% starting utilization, at most 2,206,900 um2 | die 2,085.12 x 1,058.40 um (2,206,891 um2), 56% routed | signoff placement and goals, run 012 |
-| pins by edge, macros R0/MX, chains | as planned | 31 of 31 floorplan checks pass | check_floorplan, run 012 |
-| clock transition | 0.5 ns on clock nets, 150 ps at the clock pins (typical) | 0.284 ns on clock nets, 59 ps at the clock pins; data 0.740 ns | clock_transitions and signoff clocks, run 012 |
-| data transition | 0.9 ns | 0.740 ns worst, no miss at any corner | clock_transitions and signoff electrical, run 012 |
-| trunk routing on Metal4 and Metal5 at the double rule | all trunk length apart from pin access | open: 1,057 of 75,954 um on Metal2 and Metal3 | trunk_report, run 012 |
-| late aging derate as read | 1.134 on cells, 0.95 early, nets 5% | 1.134, 0.95, 1.05 and 0.95 in both modes | derate_report, run 012 |
-| static IR drop | within 3% per rail | 0.19% on VDD and 0.10% on VSS at 126.1 mW | signoff ir, run 012 |
-| coverage | 90% of lines and branches | 99.68% of lines, 98.96% of branches | signoff coverage, run 012 |
-| mutants | 85% of 30 and 70% of 20 control mutants caught | 30 of 30 and 18 of 20; the commits e9c0f49 and c3b9c4e say why no test reaches the two survivors | signoff mutants, run 012 |
-| no unknown control output after reset (four-state, delay 512, TX before receive link) | none | none | fourstate, run 012 |
-| scan shift through all eight chains | every chain | 8 of 8 on the routed netlist | scan_shift, run 012 |
+| core clock at the slow corner (1.08 V, 125 C, late derate 1.134) | 7.27 ns, setup slack >= 0 | +0.119 ns, routed and extracted | signoff slack, run 014 |
+| hold at the slow, typical and fast corners | >= 0 | +0.240, +0.126 and +0.028 ns in both modes | signoff slack, run 014 |
+| output rate | at least 550 MS/s complex | 550.2 MS/s (testbench, workload run) | signoff bench, run 014 |
+| latency, release to first TX octet | at most 32 cycles, equal after every SYSREF | 15 cycles in every run, spread 0 | signoff bench, run 014 |
+| logic cells | about 32,000 | 31,665 (HB_TAPS 15) | make cell-count, run 014 |
+| outline | 2:1, 52% starting utilization, at most 2,206,900 um2 | die 2,085.12 x 1,058.40 um (2,206,891 um2), 56% routed | signoff placement and goals, run 014 |
+| pins by edge, macros R0/MX, chains | as planned | 31 of 31 floorplan checks pass | check_floorplan, run 014 |
+| clock transition | 0.5 ns on clock nets, 150 ps at the clock pins (typical) | 0.284 ns on clock nets, 59 ps at the clock pins; data 0.740 ns | clock_transitions and signoff clocks, run 014 |
+| data transition | 0.9 ns | 0.740 ns worst, no miss at any corner | clock_transitions and signoff electrical, run 014 |
+| trunk routing on Metal4 and Metal5 at the double rule | all trunk length apart from pin access | open: 1,057 of 75,954 um on Metal2 and Metal3 | trunk_report, run 014 |
+| late aging derate as read | 1.134 on cells, 0.95 early, nets 5% | 1.134, 0.95, 1.05 and 0.95 in both modes | derate_report, run 014 |
+| static IR drop | within 3% per rail | 0.19% on VDD and 0.10% on VSS at 126.1 mW | signoff ir, run 014 |
+| coverage | 90% of lines and branches | 99.68% of lines, 98.96% of branches | signoff coverage, run 014 |
+| mutants | 85% of 30 and 70% of 20 control mutants caught | 30 of 30 and 18 of 20; the commits e9c0f49 and c3b9c4e say why no test reaches the two survivors | signoff mutants, run 014 |
+| no unknown control output after reset (four-state, delay 512, TX before receive link) | none | none | fourstate, run 014 |
+| scan shift through all eight chains | every chain | 8 of 8 on the routed netlist | scan_shift, run 014 |
 
 ## What is open
 
 - **trunk_report** (signoff/pending): 1,057 um of trunk off Metal4 and Metal5, mostly Metal3 joins between neighbouring trunk buffers (runs/009_clean_rebuild.rst).
 - **ECO repair path**: the ECO stage passed the release database on unchanged, because sign-off's constraints found nothing to repair. Its repair path was tried only on run 009's database, before the ECO stopped writing extracted wires, and the detailed router did not settle there (runs/011_clean_runs.rst).
-- **Hand-off views of run 012**: `make views` reran the final stage in the release clone, which wrote the GDS again with a new timestamp, and the views script refused it because its hash no longer matched sign-off's. The Makefile no longer rebuilds for `make views`, and the views follow the next `make signoff`. `make reports` ran on run 012 (runs/013_reports.rst).
-- **Cell Liberty revision**: the flow, sign-off and the views read the cells' Liberty of the flow's platform. On the kit's later copy, fast-corner hold at one scan input (`u_config_sync/core_active`) is 0.011 ns short (runs/013_views_load.rst).
+- **Views in a chip session**: the views of release 1.0 were loaded once with the kit's tools (runs/014_release_views.rst), but not used in a chip-level session. The SDC views take their port budgets' reference registers at the slow corner, so setup on the `sysref` input reads 14 ps less than sign-off's at the typical and fast corners.
+- **Cell Liberty revision**: the flow, sign-off and the views read the cells' Liberty of the flow's platform. On the kit's later copy, fast-corner hold at one scan input (`u_config_sync/core_active`) is 0.011 ns short (runs/013_views_load.rst, a trial on the views written with that copy).
 - **Density**: sign-off notes that density was not checked. The block carries no fill, as the integration notes say.
 - **Mutant survivors 94 and 100** and the bench weaknesses listed in doc/design_review.rst.
 - **SRAM model**: the memories are timed from the kit's Liberty views, and their insides are black boxes to equivalence and LVS.
@@ -68,4 +70,4 @@ The test command is:
 
 It runs the reference model's self-checks, checks that the committed cases equal freshly generated ones, runs `signoff run signoff/wrench_duc.toml --only lock,design,bench,coverage,mutants` and the four-state start-up run beside the flow through placement, then fails the placed database on unmatched constraints, unconstrained endpoints, illegal placement or an unconnected supply, and runs `signoff run --early`, the floorplan check and the scan shift simulation on it. A clean clone of commit 3dd7aaa with an empty HOME passed all nine steps in 547 s, about 9 minutes, while another flow run shared the machine. `.ci/run` installs the system packages it needs and calls it.
 
-`make signoff` rebuilds the block from the RTL to GDS, ECO included, runs the sign-off command and then the project's scripts. `make views` and `make reports` then write the hand-off views and reports from its results, and stop when the database is not the one that sign-off read. doc/make_targets.rst lists the other targets.
+`make signoff` rebuilds the block from the RTL to GDS, ECO included, runs the sign-off command and then the project's scripts. Run it with `HOME` set; an empty folder serves. The sign-off command's LVS step calls magic, which stops with a segmentation fault when `HOME` is unset (run 014). `make views` and `make reports` then write the hand-off views and reports from its results, and stop when the database is not the one that sign-off read. doc/make_targets.rst lists the other targets.
