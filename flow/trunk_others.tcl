@@ -5,24 +5,8 @@ load_design 5_trunk_pass.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] fix_wire.tcl]
 set trunk_block [ord::get_db_block]
 set trunk_report [open $::env(REPORTS_DIR)/5_trunk.rpt a]
-
-# Log a line to the console and the report
-proc note {text} {
-  puts "trunk_others: $text"
-  puts $::trunk_report $text
-  flush $::trunk_report
-}
-
-# Count the markers of a router report
-proc markers {file_name} {
-  if {![file exists $file_name]} {
-    error "trunk_others: the router wrote no report $file_name"
-  }
-  set handle [open $file_name]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $count
-}
+set trunk_stage trunk_others
+source [file join [file dirname [info script]] trunk_log.tcl]
 
 # Fix the trunks and clear the other wires
 # Every trunk wire is written again as FIXED, so that the router reads it as

@@ -16,24 +16,8 @@ source [file join [file dirname [info script]] fix_wire.tcl]
 set trunk_block [ord::get_db_block]
 set trunk_tech [ord::get_db_tech]
 set trunk_report [open $::env(REPORTS_DIR)/5_trunk.rpt w]
-
-# Log a line to the console and the report
-proc note {text} {
-  puts "trunk_reroute: $text"
-  puts $::trunk_report $text
-  flush $::trunk_report
-}
-
-# Count the markers of a router report
-proc markers {file_name} {
-  if {![file exists $file_name]} {
-    error "trunk_reroute: the router wrote no report $file_name"
-  }
-  set handle [open $file_name]
-  set count [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $count
-}
+set trunk_stage trunk_reroute
+source [file join [file dirname [info script]] trunk_log.tcl]
 
 # Tell whether a net has wire below Metal4 away from its pins
 # Pin access is a via, or a segment with both ends within one row of one pin
