@@ -6,8 +6,10 @@ trunks first (runs/010_trunk_first.rst), it starts from the finished, clean
 routing and moves only the trunk nets that have wire below Metal4 away from
 their pins. All trials ran at 8 threads and seed 42 in a scratch work folder,
 on the router's database 5_2_route.odb of run 014 (release 1.0) unless named
-otherwise. The result is the trunk stage of commit de9aca6
-(flow/trunk_reroute.tcl and flow/trunk_others.tcl, ``make trunk``).
+otherwise. The result is the trunk stage of commit de9aca6, whose two
+sessions share their report procedures from commit 5d41dd1 on
+(flow/trunk_reroute.tcl, flow/trunk_others.tcl and flow/trunk_log.tcl,
+``make trunk``).
 
 The stage
 ---------
@@ -17,7 +19,9 @@ The stage
    that does not lie within one row of one of its pins, the trunk report's
    test (110 nets). Every other wire is written again as FIXED, the 110 wires
    are removed, and the router runs with Metal4 and Metal5 as its only
-   layers, with the pin access of the routing stage, for three iterations.
+   layers, with the pin access of the routing stage, up to its iteration 3
+   (four passes over the block; the script's note calls them three
+   iterations).
    The other wires are in place, so the via stacks avoid the pin access of
    the routed neighbours.
 2. Second session: every trunk wire is written again as FIXED, every other
@@ -59,7 +63,20 @@ The database above was made in three pieces, not by one run of the committed
 scripts: the first session as committed, the second session up to its
 routing (the same script without the antenna part, which crashed, see
 below), and the antenna part from a database written after that routing.
-The clean run of de9aca6 runs the stage end to end.
+The clean run of 5d41dd1 runs the stage end to end.
+
+The pictures show the trunk wiring alone around ``clkload121``, the longest
+jog of run 009 (x 1,005 to 1,060 um, y 232 to 262 um; Metal2 grey, Metal3
+red, Metal4 green, Metal5 blue, vias black, cell outlines grey). On the
+routing of run 014 a 24 um Metal3 run and a Metal2 jog join the buffer's
+input to the trunk; after the stage the input is reached by a via stack from
+a Metal4 wire. They were drawn by scripts/trunk_picture.sh.
+
+.. image:: 015_trunk_clkload121_run014.png
+   :width: 600
+
+.. image:: 015_trunk_clkload121_stage.png
+   :width: 600
 
 Trials that did not serve
 -------------------------
@@ -98,6 +115,6 @@ Not checked here
 ----------------
 
 * The stage's database was not signed off in this run; the clean run of
-  de9aca6 does that.
+  5d41dd1 does that.
 * The clock skew and insertion delays after the stage were not compared with
   run 014's, apart from the ECO judgement's worst slacks.

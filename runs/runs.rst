@@ -193,3 +193,12 @@ Runs
      - 0
      - 0 router markers, 0 drc markers
      - 1,189,170 um2, 56%
+   * - 015 trunk stage trials on the routing of run 014 (trunk report passes)
+     - de9aca6
+     - trunk stage, ECO judgement
+     - +0.126 (ECO judgement)
+     - 0
+     - +0.018 (fast, ECO judgement)
+     - 0
+     - 0 router markers after the stage
+     - as run 014
