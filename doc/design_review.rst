@@ -16,7 +16,8 @@ sign-off of run 008 and again by runs 012 and 014 (release 1.0). R11 is
 still open, because the trunk report of release 1.0 finds 1,057 um of trunk
 off Metal4 and Metal5, mostly Metal3 joins between neighbouring trunk
 buffers, after five routing attempts that did not give a clean layout
-(runs/010_trunk_first.rst).
+(runs/010_trunk_first.rst) and a trunk stage that met the trunk report but
+left shorts between trunk nets (run 016).
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,8 @@ buffers, after five routing attempts that did not give a clean layout
        Metal5 at the double rule for each clock. Open: 1,057 of 75,954 um
        off Metal4 and Metal5 in runs 011, 012 and 014 (release 1.0). Routing the trunks alone first put
        all of them on Metal4 and Metal5 but left shorts at ten trunk via
-       stacks (run 010).
+       stacks (run 010). A trunk stage on the finished routing passed the
+       trunk report but left 5 shorts between trunk nets (run 016).
    * - R12
      - After stitching, ``scan_out`` is a functional flip-flop's output that
        toggles in ``func`` with no output delay, so the constrained check

@@ -765,21 +765,19 @@ Metal4 and Metal5 at the double rule, apart from pin access.
 
 The detailed router keeps no layer range for a single net, and with all nets
 routed together it joins neighbouring trunk buffers by Metal2 and Metal3 runs
-of up to 24 um (run 009). Routing the trunks first and alone left shorts at
-trunk via stacks that the router could not clear (run 010). A trunk stage
-therefore runs on the finished routing, before the ECO stage. The trunk nets
-with a segment on Metal1 to Metal3 away from their pins, by the trunk report's
-own test, are routed again with Metal4 and Metal5 as the only routing layers,
-around every other wire held fixed, so that each buffer pin is reached by a
-via stack that avoids the routed neighbours' pin access. In a second session
-every trunk wire is fixed, every other net is routed again from its global
-routing guides around the trunks, and antennas are repaired with the trunks
-held. The stage stops on any router marker or open net (run 015).
+of up to 24 um (run 009). The released flow routes the trunks with all other
+nets, so the trunk rule is not met: 1,057 um of trunk lies off Metal4 and
+Metal5 (signoff/pending). Routing the trunks first and alone left shorts at
+trunk via stacks that the router could not clear (run 010). A trunk stage on
+the finished routing met the trunk report, but left shorts and spacing
+errors between trunk nets on Metal4 and Metal5 that the router, which does
+not check two fixed nets against each other, did not report (runs 015 and
+016). Neither is in the released flow.
 
 ECO stage
 ~~~~~~~~~
 
-An ECO stage runs on the trunk stage's database before the final stage. It extracts
+An ECO stage runs on the routed database before the final stage. It extracts
 the routed wires at the slow and fast corners, with the capacitance scaled as
 sign-off scales it, and times the functional mode with the sign-off
 constraints, without the flow's memory hold margin. When it finds no setup,

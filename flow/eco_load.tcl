@@ -17,7 +17,7 @@ proc note {text} {
 # only misses that sign-off would see are repaired.
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_trunk.odb
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,6 +1,11 @@
 Trunks moved onto Metal4 and Metal5 after routing
 =================================================
 
+The clean run of this stage, run 016 (runs/016_trunk_stage_clean.rst), met
+the trunk report but failed sign-off on shorts and spacing errors between
+trunk nets, and the stage was taken out of the flow again. This record keeps
+the trials that led to it.
+
 Run 015 tried a sixth way of meeting the trunk rule: instead of routing the
 trunks first (runs/010_trunk_first.rst), it starts from the finished, clean
 routing and moves only the trunk nets that have wire below Metal4 away from

@@ -202,3 +202,12 @@ Runs
      - 0
      - 0 router markers after the stage
      - as run 014
+   * - 016 clean run with the trunk stage (SIGNOFF FAIL on routing, drc and lvs; trunk report passes)
+     - 5d41dd1
+     - GDS, full sign-off
+     - +0.126
+     - 0
+     - +0.024 (fast), +0.116 (typical), +0.234 (slow)
+     - 0
+     - 5 shorts, 31 spacing errors between trunk nets on Metal4 and Metal5; drc 29 (M4.b, M5.b)
+     - 1,189,170 um2, 56%

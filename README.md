@@ -6,9 +6,9 @@ Wrench-DUC is the two-channel JESD204B interpolating digital upconverter of a DA
 
 ## Status
 
-**Release 1.0** is the tag `v1.0`. Its build inputs (RTL, constraints, flow scripts, settings and stage scripts) are those of commit 2b59dab, and its layout comes from run 014, a `make signoff` of 2b59dab in a fresh clone with an empty `build/`, followed there by `make views` and `make reports` (runs/014_release_views.rst). The commits after 2b59dab up to the tag change only documents and run records. Run 014 rebuilt, bit for bit, the database of run 012 (commit 7795c5b, the same build inputs).
+**Release 1.0** is the tag `v1.0`. Its build inputs (RTL, constraints, flow scripts, settings and stage scripts) are those of commit 2b59dab, and its layout comes from run 014, a `make signoff` of 2b59dab in a fresh clone with an empty `build/`, followed there by `make views` and `make reports` (runs/014_release_views.rst). The commits after 2b59dab up to the tag change documents, run records and the picture scripts; two of them added the trunk stage of runs 015 and 016 to the flow and a later one took it out again, so the tagged commit's build inputs equal those of 2b59dab. Run 014 rebuilt, bit for bit, the database of run 012 (commit 7795c5b, the same build inputs).
 
-The sign-off command ends run 014 in SIGNOFF PASS with 31 checks passing, among them drc, lvs, equiv, crossings, slack in both modes at every corner, clocks, electrical and ir. Six of the project's seven scripts pass (cell count, floorplan, derates, clock transitions, four-state and scan shift). **The block is not signed off**, because the trunk report fails: 1,057 um of the 75,954 um of clock trunk away from pin access runs on Metal2 and Metal3. Five different attempts to keep the router off those layers are recorded in runs/010_trunk_first.rst. The first routed every trunk on Metal4 and Metal5 but left shorts at ten trunk via stacks that the router could not clear, and none of the others gave a clean layout at the flow's pinned thread count, so the flow keeps the routing of run 009, and the miss stands in signoff/pending with its figure and cause. Release 1.0 is handed over with that miss stated.
+The sign-off command ends run 014 in SIGNOFF PASS with 31 checks passing, among them drc, lvs, equiv, crossings, slack in both modes at every corner, clocks, electrical and ir. Six of the project's seven scripts pass (cell count, floorplan, derates, clock transitions, four-state and scan shift). **The block is not signed off**, because the trunk report fails: 1,057 um of the 75,954 um of clock trunk away from pin access runs on Metal2 and Metal3. Five different attempts to keep the router off those layers are recorded in runs/010_trunk_first.rst. The first routed every trunk on Metal4 and Metal5 but left shorts at ten trunk via stacks that the router could not clear, and none of the others gave a clean layout at the flow's pinned thread count. A sixth, a trunk stage on the finished routing (runs/015_trunk_stage.rst), met the trunk report for the first time in the clean run 016, but sign-off then failed on 5 shorts and 31 spacing errors between trunk nets on Metal4 and Metal5, which the router had not reported because both nets of each pair were fixed (runs/016_trunk_stage_clean.rst). The flow therefore keeps the routing of run 009, and the miss stands in signoff/pending with its figure and cause. Release 1.0 is handed over with that miss stated.
 
 The hand-off views of release 1.0 (GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode) are written by `make views` after `make signoff`; each was loaded once with the kit's tools in run 014. doc/integration.rst gives the chip team the measured figures.
 
@@ -37,7 +37,7 @@ Every figure below is from run 014 (commit 2b59dab, release 1.0) unless the row 
 
 ## What is open
 
-- **trunk_report** (signoff/pending): 1,057 um of trunk off Metal4 and Metal5, mostly Metal3 joins between neighbouring trunk buffers (runs/009_clean_rebuild.rst).
+- **trunk_report** (signoff/pending): 1,057 um of trunk off Metal4 and Metal5, mostly Metal3 joins between neighbouring trunk buffers (runs/009_clean_rebuild.rst). The trunk stage of run 016 removed all of it but left shorts between trunk nets; it needs its first pass to end with no marker between two trunk nets, and a check of its result by a router run with no net fixed, before it can return to the flow.
 - **ECO repair path**: the ECO stage passed the release database on unchanged, because sign-off's constraints found nothing to repair. Its repair path was tried only on run 009's database, before the ECO stopped writing extracted wires, and the detailed router did not settle there (runs/011_clean_runs.rst).
 - **Views in a chip session**: the views of release 1.0 were loaded once with the kit's tools (runs/014_release_views.rst), but not used in a chip-level session. The SDC views take their port budgets' reference registers at the slow corner, so setup on the `sysref` input reads 14 ps less than sign-off's at the typical and fast corners.
 - **Cell Liberty revision**: the flow, sign-off and the views read the cells' Liberty of the flow's platform. On the kit's later copy, fast-corner hold at one scan input (`u_config_sync/core_active`) is 0.011 ns short (runs/013_views_load.rst, a trial on the views written with that copy).
