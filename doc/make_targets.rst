@@ -21,8 +21,12 @@ hand-off. Flow results go to ``build/flow``, sign-off results to
      - the flow up to that stage
    * - ``make cts``, ``make route``
      - the clock tree, and global and detailed routing
+   * - ``make trunk``
+     - the trunk stage: the clock trunks moved onto Metal4 and Metal5 on the
+       routed database, the other nets routed again around them, and the
+       result checked with no net fixed
    * - ``make eco``
-     - the ECO stage on the routed database
+     - the ECO stage on the trunk stage's database
    * - ``make final``, ``make gds``
      - the final stage and the GDS
    * - ``make signoff``
@@ -32,6 +36,9 @@ hand-off. Flow results go to ``build/flow``, sign-off results to
        extraction
    * - ``make reports``
      - the timing, port budget, IR drop and trunk reports
+   * - ``make view-timing``
+     - times the written views in each corner and mode, with the platform's
+       and with the kit's cell Liberty, and fails on any miss
    * - ``make check-floorplan``
      - holds the placed design to the floorplan and scan targets
    * - ``make check-flow``

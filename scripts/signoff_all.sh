@@ -21,7 +21,9 @@ check() {
 }
 
 # Run the sign-off command
-check signoff signoff run signoff/wrench_duc.toml -j 8
+# SIGNOFF_ARGS adds options, such as --record to write runs/signoff.csv again
+# from this run after a change that moves the main figures.
+check signoff signoff run signoff/wrench_duc.toml -j 8 ${SIGNOFF_ARGS:-}
 
 # Run the project's own scripts on the layout
 check cell_count python3 scripts/cell_count.py build/flow/reports/ihp-sg13g2/wrench_duc/base/synth_stat.txt
