@@ -143,8 +143,53 @@ foreach net [$eco_block getNets] {
 note "$rerouted nets routed again"
 set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 detailed_route {*}$::all_args
-set ::release_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-source $eco_dir/route_release.tcl
+set trunk_stage eco
+set trunk_report $eco_report
+source $eco_dir/trunk_log.tcl
+note "router: [markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt] markers"
+
+# Repair antennas with the trunks held
+# The antenna checker cannot read a FIXED wire (ANT-0016), so the trunks are
+# ordinary wires while it runs, and fixed again while the router runs. A
+# router call after the first one in a session leaves a net that it may
+# move, and whose guides are spent, with no wire at all: in release run 020's
+# first try this took all 351 trunk nets, which an earlier version of this
+# step released for the antenna round.
+set trunk_nets {}
+foreach net [$eco_block getNets] {
+  if {[$net getNonDefaultRule] eq $trunk_rule && [$net getWire] ne "NULL"} {
+    lappend trunk_nets $net
+  }
+}
+foreach net $trunk_nets {
+  fix_wire $net ROUTED
+}
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  global_route -start_incremental
+  repair_antennas
+  global_route -end_incremental
+  foreach net $trunk_nets {
+    fix_wire $net FIXED
+  }
+  detailed_route {*}$::all_args
+  foreach net $trunk_nets {
+    fix_wire $net ROUTED
+  }
+  incr antenna_rounds
+  note "antenna round $antenna_rounds: [markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt] markers"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# Stop on any marker or open net
+set left [markers $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+if {$left > 0} {
+  error "eco: $left routing markers remain, see $::env(REPORTS_DIR)/5_4_eco_drc.rpt"
+}
+check_wires $trunk_nets
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
