@@ -17,7 +17,8 @@ still open, because the trunk report of release 1.0 finds 1,057 um of trunk
 off Metal4 and Metal5, mostly Metal3 joins between neighbouring trunk
 buffers, after five routing attempts that did not give a clean layout
 (runs/010_trunk_first.rst) and a trunk stage that met the trunk report but
-left shorts between trunk nets (run 016).
+left shorts between trunk nets (run 016), and later 27 Metal4 spacing errors
+at its trunk wires (run 020).
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +147,9 @@ left shorts between trunk nets (run 016).
        off Metal4 and Metal5 in runs 011, 012 and 014 (release 1.0). Routing the trunks alone first put
        all of them on Metal4 and Metal5 but left shorts at ten trunk via
        stacks (run 010). A trunk stage on the finished routing passed the
-       trunk report but left 5 shorts between trunk nets (run 016).
+       trunk report but left 5 shorts between trunk nets (run 016); with its
+       passes checked, 27 Metal4 spacing errors at its wide trunk wires
+       remained at sign-off (run 020).
    * - R12
      - After stitching, ``scan_out`` is a functional flip-flop's output that
        toggles in ``func`` with no output delay, so the constrained check

@@ -332,11 +332,12 @@ without it at 15 fF (slow corner). Apply the grade's cell derates (1.134 late,
 once, as to your own cells. The SDC views carry the derates as plain
 ``set_timing_derate`` lines.
 
-The views and sign-off read the cells' Liberty of the flow's platform. The
-kit's own copy is a later revision, and on it the fast corner's hold at the
-scan input of ``u_config_sync/core_active`` is 0.011 ns short (run 013). Time
-the block with the platform's copy, as its sign-off did, or expect that one
-miss inside the block if your chip times with the kit's copy.
+The views and sign-off read the cells' Liberty of the flow's platform
+(revision 0.1.3). The kit's own copy is a later revision (0.1.4), and on it
+six scan inputs inside the block miss hold at the fast corner, the worst
+``u_config_sync/core_active`` SCD by 0.011 ns; ``make view-timing`` shows it
+(run 019). Time the block with the platform's copy, as its sign-off did, or
+expect those misses inside the block if your chip times with the kit's copy.
 
 The written SDC of each mode takes the reference registers of its port
 budgets at the slow corner. Sign-off chooses them again at each corner, so at

@@ -765,47 +765,30 @@ Metal4 and Metal5 at the double rule, apart from pin access.
 
 The detailed router keeps no layer range for a single net, and with all nets
 routed together it joins neighbouring trunk buffers by Metal2 and Metal3 runs
-of up to 24 um (run 009). Routing the trunks first and alone left shorts at
-trunk via stacks that the router could not clear (run 010). A trunk stage
-therefore runs on the finished routing, before the ECO stage, in three kinds
-of session:
-
-1. The trunk pass. The trunk nets with a segment on Metal1 to Metal3 away
-   from their pins, by the trunk report's own test, are routed again with
-   Metal4 and Metal5 as the only routing layers, around every other wire held
-   fixed, so that each buffer pin is reached by a via stack that avoids the
-   routed neighbours' pin access. The router stops after its iteration 6. The
-   detailed router's checker then reads the whole block. A marker between two
-   trunk nets, or between a trunk and a cell or the grid, can only be cleared
-   here, since the later sessions hold the trunks fixed and the router does
-   not check two fixed objects against each other (run 016). When such a
-   marker names a held trunk, the pass runs again from the router's database
-   with that trunk routed from the start too, up to four times; when it names
-   only trunks routed in the pass, the stage stops.
-2. Every trunk wire is fixed, every other net is routed again from its global
-   routing guides around the trunks, and antennas are repaired with the
-   trunks held. The session stops on any router marker or open net.
-3. A last session reads the result afresh with no wire fixed and runs the
-   checker over the whole block. It stops the stage on any marker between two
-   nets, or between a net and a cell or the grid. Markers within one net,
-   where the checker reads a wide trunk wire's short jog as a spacing error
-   although the layout is one shape there, are counted and listed (runs 017
-   and 018).
+of up to 24 um (run 009). The released flow routes the trunks with all other
+nets, so the trunk rule is not met: 1,057 um of trunk lies off Metal4 and
+Metal5 (signoff/pending). Routing the trunks first and alone left shorts at
+trunk via stacks that the router could not clear (run 010). A trunk stage on
+the finished routing met the trunk report, but left shorts and spacing
+errors between trunk nets on Metal4 and Metal5 that the router, which does
+not check two fixed nets against each other, did not report (runs 015 and
+016). With its trunk pass checked by the router's checker and its result
+checked with no net fixed (runs 017 and 018), the shorts were gone, but
+sign-off still found 27 Metal4 spacing errors between trunk wires of the
+double width and other nets' via stacks and wires, which neither the router
+nor its checker reports on a wire of a non-default rule (run 020). Neither
+is in the released flow.
 
 ECO stage
 ~~~~~~~~~
 
-An ECO stage runs on the trunk stage's database before the final stage. It
-extracts the routed wires at the slow and fast corners, with the capacitance
-scaled as sign-off scales it, and times the functional mode with the sign-off
+An ECO stage runs on the routed database before the final stage. It extracts
+the routed wires at the slow and fast corners, with the capacitance scaled as
+sign-off scales it, and times the functional mode with the sign-off
 constraints, without the flow's memory hold margin. When it finds no setup,
-slew or capacitance miss and every endpoint has at least 0.07 ns of hold
-slack, it passes the database on unchanged. The hold target covers the kit's
-later cell Liberty, which reads up to 0.045 ns less fast-corner hold slack
-than the platform's copy that the flow reads (run 019). Otherwise it holds the
-trunk wires fixed, repairs the misses with the placed cells locked, puts a
-delay cell in front of each endpoint under the hold target, routes every
-other net again from its guides, and reports what it changed in
+hold, slew or capacitance miss, it passes the database on unchanged. Otherwise
+it holds every clock net's wire fixed, repairs the misses with the placed cells
+locked, routes the changed nets again and reports what it changed in
 ``5_4_eco.rpt``. The shift mode is left to sign-off.
 
 Grade

@@ -211,3 +211,48 @@ Runs
      - 0
      - 5 shorts, 31 spacing errors between trunk nets on Metal4 and Metal5; drc 29 (M4.b, M5.b)
      - 1,189,170 um2, 56%
+   * - 017 trunk stage attempt 1 on the routing of run 014: trunk pass checked, result checked with no net fixed (stage stops on a trunk short to VDD)
+     - scripts of 5e0fc27 before the supply and iteration changes
+     - trunk stage, final check
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 short between a trunk and VDD, 68 markers within one net
+     - as run 014
+   * - 018 trunk stage attempt 2 on the routing of run 014 (check passes, trunk report passes)
+     - 5e0fc27
+     - trunk stage, ECO
+     - +0.126 (ECO judgement before repair)
+     - 0
+     - +0.018 (fast, ECO judgement before repair)
+     - 0
+     - 0 markers between two objects, 65 within one net
+     - as run 014, plus 39 delay cells
+   * - 019 hold of the views on the kit's cell Liberty; ECO repair trial on the routing of run 014
+     - 5e0fc27 (view check), earlier repair scripts
+     - views timed; ECO repair stopped in antenna repair
+     - +0.119 (views, platform), +0.086 (views, kit)
+     - 0
+     - +0.028 (views, platform, fast), -0.011 (views, kit, fast)
+     - 0
+     - 9 markers at misplaced delay cells (repair trial)
+     - as run 014
+   * - 020 release tries of the trunk stage: 5e0fc27 (351 trunk nets open after the ECO) and f170e70 (SIGNOFF FAIL on routing and drc, 27 Metal4 spacing errors at trunk wires; trunk report passes)
+     - 5e0fc27, f170e70
+     - GDS, full sign-off
+     - +0.128
+     - 0
+     - +0.066 (fast), +0.146 (typical), +0.266 (slow)
+     - 0
+     - 27 Metal4 spacing errors at sign-off's routing check; drc 25 M4.b, 1 M4.e
+     - 1,189,796 um2, 55.6%
+   * - 021 sign-off of release 1.0's build again with --record (SIGNOFF PASS, 30 checks; runs/signoff.csv written again, unchanged)
+     - 2b59dab (the build of run 014)
+     - full sign-off
+     - +0.119
+     - 0
+     - +0.028 (fast), +0.126 (typical), +0.240 (slow)
+     - 0
+     - 0 router markers, 0 drc markers
+     - as run 014

@@ -6,9 +6,9 @@ Wrench-DUC is the two-channel JESD204B interpolating digital upconverter of a DA
 
 ## Status
 
-**Release 1.0** is the tag `v1.0`. Its build inputs (RTL, constraints, flow scripts, settings and stage scripts) are those of commit 2b59dab, and its layout comes from run 014, a `make signoff` of 2b59dab in a fresh clone with an empty `build/`, followed there by `make views` and `make reports` (runs/014_release_views.rst). The commits after 2b59dab up to the tag change documents, run records and the picture scripts; two of them added the trunk stage of runs 015 and 016 to the flow and a later one took it out again, so the tagged commit's build inputs equal those of 2b59dab. Run 014 rebuilt, bit for bit, the database of run 012 (commit 7795c5b, the same build inputs).
+**Release 1.0** is the tag `v1.0`. Its build inputs (RTL, constraints, flow scripts, settings and stage scripts) are those of commit 2b59dab, and its layout comes from run 014, a `make signoff` of 2b59dab in a fresh clone with an empty `build/`, followed there by `make views` and `make reports` (runs/014_release_views.rst). The commits after 2b59dab up to the tag change documents, run records and the picture scripts; two of them added the trunk stage of runs 015 and 016 to the flow and a later one took it out again, so the tagged commit's build inputs equal those of 2b59dab. Run 014 rebuilt, bit for bit, the database of run 012 (commit 7795c5b, the same build inputs). After the tag, commits 5e0fc27 and f170e70 put a checked trunk stage and an ECO with a hold target into the flow for runs 018 to 020, and the commit after them took both out again, so the current build inputs again equal those of 2b59dab.
 
-The sign-off command ends run 014 in SIGNOFF PASS with 31 checks passing, among them drc, lvs, equiv, crossings, slack in both modes at every corner, clocks, electrical and ir. Six of the project's seven scripts pass (cell count, floorplan, derates, clock transitions, four-state and scan shift). **The block is not signed off**, because the trunk report fails: 1,057 um of the 75,954 um of clock trunk away from pin access runs on Metal2 and Metal3. Five different attempts to keep the router off those layers are recorded in runs/010_trunk_first.rst. The first routed every trunk on Metal4 and Metal5 but left shorts at ten trunk via stacks that the router could not clear, and none of the others gave a clean layout at the flow's pinned thread count. A sixth, a trunk stage on the finished routing (runs/015_trunk_stage.rst), met the trunk report for the first time in the clean run 016, but sign-off then failed on 5 shorts and 31 spacing errors between trunk nets on Metal4 and Metal5, which the router had not reported because both nets of each pair were fixed (runs/016_trunk_stage_clean.rst). The flow therefore keeps the routing of run 009, and the miss stands in signoff/pending with its figure and cause. Release 1.0 is handed over with that miss stated.
+The sign-off command ends run 014 in SIGNOFF PASS with 31 checks passing, among them drc, lvs, equiv, crossings, slack in both modes at every corner, clocks, electrical and ir. Six of the project's seven scripts pass (cell count, floorplan, derates, clock transitions, four-state and scan shift). **The block is not signed off**, because the trunk report fails: 1,057 um of the 75,954 um of clock trunk away from pin access runs on Metal2 and Metal3. Five different attempts to keep the router off those layers are recorded in runs/010_trunk_first.rst, and a trunk stage on the finished routing in runs 015 to 020. Its best version (runs 018 and 020) moves every trunk onto Metal4 and Metal5 and passes the trunk report, ends with no marker from the detailed router's checker between two nets with no net fixed, and passes lvs; but sign-off's routing check then finds 27 Metal4 spacing errors where a trunk's via stack or a signal wire stands 0.135 um from a neighbouring trunk wire of the double width, which the router and its checker do not report (runs/020_release_tries.rst). The flow therefore keeps the routing of run 009, and the miss stands in signoff/pending with its figure and cause. Release 1.0 is handed over with that miss stated.
 
 The hand-off views of release 1.0 (GDS, netlist, LEF, Liberty and SPEF at the slow, typical and fast corners, SDC of each mode) are written by `make views` after `make signoff`; each was loaded once with the kit's tools in run 014. doc/integration.rst gives the chip team the measured figures.
 
@@ -27,7 +27,7 @@ Every figure below is from run 014 (commit 2b59dab, release 1.0) unless the row 
 | pins by edge, macros R0/MX, chains | as planned | 31 of 31 floorplan checks pass | check_floorplan, run 014 |
 | clock transition | 0.5 ns on clock nets, 150 ps at the clock pins (typical) | 0.284 ns on clock nets, 59 ps at the clock pins; data 0.740 ns | clock_transitions and signoff clocks, run 014 |
 | data transition | 0.9 ns | 0.740 ns worst, no miss at any corner | clock_transitions and signoff electrical, run 014 |
-| trunk routing on Metal4 and Metal5 at the double rule | all trunk length apart from pin access | open: 1,057 of 75,954 um on Metal2 and Metal3 | trunk_report, run 014 |
+| trunk routing on Metal4 and Metal5 at the double rule | all trunk length apart from pin access | open: 1,057 of 75,954 um on Metal2 and Metal3; the trunk stage of run 020 gave 0 um but 27 Metal4 spacing errors at sign-off | trunk_report, runs 014 and 020 |
 | late aging derate as read | 1.134 on cells, 0.95 early, nets 5% | 1.134, 0.95, 1.05 and 0.95 in both modes | derate_report, run 014 |
 | static IR drop | within 3% per rail | 0.19% on VDD and 0.10% on VSS at 126.1 mW | signoff ir, run 014 |
 | coverage | 90% of lines and branches | 99.68% of lines, 98.96% of branches | signoff coverage, run 014 |
@@ -37,10 +37,10 @@ Every figure below is from run 014 (commit 2b59dab, release 1.0) unless the row 
 
 ## What is open
 
-- **trunk_report** (signoff/pending): 1,057 um of trunk off Metal4 and Metal5, mostly Metal3 joins between neighbouring trunk buffers (runs/009_clean_rebuild.rst). The trunk stage of run 016 removed all of it but left shorts between trunk nets; it needs its first pass to end with no marker between two trunk nets, and a check of its result by a router run with no net fixed, before it can return to the flow.
-- **ECO repair path**: the ECO stage passed the release database on unchanged, because sign-off's constraints found nothing to repair. Its repair path was tried only on run 009's database, before the ECO stopped writing extracted wires, and the detailed router did not settle there (runs/011_clean_runs.rst).
+- **trunk_report** (signoff/pending): 1,057 um of trunk off Metal4 and Metal5, mostly Metal3 joins between neighbouring trunk buffers (runs/009_clean_rebuild.rst). The trunk stage of runs 018 and 020 removes all of it and passes the router's checker with no net fixed, but leaves 27 Metal4 spacing errors at sign-off: a via stack or signal wire 0.135 um from a trunk wire of the double width. Neither the router nor its checker reported them on the database's wires of the rule's width; sign-off's routing check, which writes such wires as minimum-width paths with rectangles of the full width, finds them, and so does its drc (25 M4.b, 1 M4.e). The stage is not in the flow (runs/020_release_tries.rst).
+- **ECO repair path**: in the released flow the ECO stage passes the release database on unchanged, because sign-off's constraints find nothing to repair. Its repair session was first run on a real miss in runs 019 and 020, with a hold target, on the trunk stage's database: after two faults were mended (delay cells locked in place through legalization; an antenna round that left every trunk without wire) it ended at 0 router markers with every net routed. That version is not in the released flow, whose ECO stage is release 1.0's.
 - **Views in a chip session**: the views of release 1.0 were loaded once with the kit's tools (runs/014_release_views.rst), but not used in a chip-level session. The SDC views take their port budgets' reference registers at the slow corner, so setup on the `sysref` input reads 14 ps less than sign-off's at the typical and fast corners.
-- **Cell Liberty revision**: the flow, sign-off and the views read the cells' Liberty of the flow's platform. On the kit's later copy, fast-corner hold at one scan input (`u_config_sync/core_active`) is 0.011 ns short (runs/013_views_load.rst, a trial on the views written with that copy).
+- **Cell Liberty revision**: the flow, sign-off and the views read the cells' Liberty of the flow's platform (revision 0.1.3). `make view-timing` times the views with it and with the kit's later copy (0.1.4). On release 1.0's views it passes with the platform's copy and fails with the kit's: six scan inputs miss hold at the fast corner, the worst `u_config_sync/core_active` SCD by 0.011 ns (runs/019_hold_margin.rst). That failure stands as a listed miss. An ECO hold target of 0.07 ns, which covers the largest difference between the two copies (0.045 ns), gave +0.027 ns with the kit's copy on the trunk stage's database (run 018), and is not in the released flow.
 - **Density**: sign-off notes that density was not checked. The block carries no fill, as the integration notes say.
 - **Mutant survivors 94 and 100** and the bench weaknesses listed in doc/design_review.rst.
 - **SRAM model**: the memories are timed from the kit's Liberty views, and their insides are black boxes to equivalence and LVS.
@@ -70,4 +70,4 @@ The test command is:
 
 It runs the reference model's self-checks, checks that the committed cases equal freshly generated ones, runs `signoff run signoff/wrench_duc.toml --only lock,design,bench,coverage,mutants` and the four-state start-up run beside the flow through placement, then fails the placed database on unmatched constraints, unconstrained endpoints, illegal placement or an unconnected supply, and runs `signoff run --early`, the floorplan check and the scan shift simulation on it. A clean clone of commit 3dd7aaa with an empty HOME passed all nine steps in 547 s, about 9 minutes, while another flow run shared the machine. `.ci/run` installs the system packages it needs and calls it.
 
-`make signoff` rebuilds the block from the RTL to GDS, ECO included, runs the sign-off command and then the project's scripts. Run it with `HOME` set; an empty folder serves. The sign-off command's LVS step calls magic, which stops with a segmentation fault when `HOME` is unset (run 014). `make views` and `make reports` then write the hand-off views and reports from its results, and stop when the database is not the one that sign-off read. doc/make_targets.rst lists the other targets.
+`make signoff` rebuilds the block from the RTL to GDS, ECO included, runs the sign-off command and then the project's scripts. Run it with `HOME` set; an empty folder serves. The sign-off command's LVS step calls magic, which stops with a segmentation fault when `HOME` is unset (run 014). `make views` and `make reports` then write the hand-off views and reports from its results, and stop when the database is not the one that sign-off read. `make view-timing` times the written views with the platform's and the kit's cell Liberty and fails on any miss; on release 1.0 it fails with the kit's copy, as listed above. runs/signoff.csv, which the sign-off command's record check compares, holds the figures of release 1.0's build; `signoff run --record` wrote it again in run 021 and it came out unchanged. doc/make_targets.rst lists the other targets.
