@@ -68,6 +68,6 @@ The test command is:
 
     make ci
 
-It runs the reference model's self-checks, checks that the committed cases equal freshly generated ones, runs `signoff run signoff/wrench_duc.toml --only lock,design,bench,coverage,mutants` and the four-state start-up run beside the flow through placement, then fails the placed database on unmatched constraints, unconstrained endpoints, illegal placement or an unconnected supply, and runs `signoff run --early`, the floorplan check and the scan shift simulation on it. A clean clone of commit 3dd7aaa with an empty HOME passed all nine steps in 547 s, about 9 minutes, while another flow run shared the machine. `.ci/run` installs the system packages it needs and calls it.
+It runs the reference model's self-checks, checks that the committed cases equal freshly generated ones, runs `signoff run signoff/wrench_duc.toml --only lock,design,bench,coverage,mutants` and the four-state start-up run beside the flow through placement, then fails the placed database on unmatched constraints, unconstrained endpoints, illegal placement or an unconnected supply, and runs `signoff run --early`, the floorplan check and the scan shift simulation on it. A clean clone of commit c8dd4ef with an empty HOME passed all nine steps in 475 s, about 8 minutes. `.ci/run` installs the system packages it needs and calls it.
 
 `make signoff` rebuilds the block from the RTL to GDS, ECO included, runs the sign-off command and then the project's scripts. Run it with `HOME` set; an empty folder serves. The sign-off command's LVS step calls magic, which stops with a segmentation fault when `HOME` is unset (run 014). `make views` and `make reports` then write the hand-off views and reports from its results, and stop when the database is not the one that sign-off read. `make view-timing` times the written views with the platform's and the kit's cell Liberty and fails on any miss; on release 1.0 it fails with the kit's copy, as listed above. runs/signoff.csv, which the sign-off command's record check compares, holds the figures of release 1.0's build; `signoff run --record` wrote it again in run 021 and it came out unchanged. doc/make_targets.rst lists the other targets.
