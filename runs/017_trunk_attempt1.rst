@@ -1,7 +1,7 @@
 Trunk stage, attempt 1: markers between trunks cleared in the trunk pass
 =========================================================================
 
-Run 017 is the first of three recorded attempts to bring the trunk stage of
+Run 017 is the first recorded attempt to bring the trunk stage of
 runs 015 and 016 back into the flow. Like every attempt, it ran on the
 router's database 5_2_route.odb of run 014 (release 1.0) in a work folder of
 its own, at 8 threads and seed 42, with the stage's scripts run one session

@@ -184,5 +184,5 @@ stage's result has no marker between two objects with no net fixed. Commit
 release try of f170e70 (runs/020_release_tries.rst) then failed sign-off's
 routing check on 27 Metal4 spacing errors at trunk wires, which neither the
 router nor its checker reports, so the stage went out of the flow again. The
-third attempt allowed for this job was not made: its cause was found too
-late in the session for a stage change, its trial and a clean run.
+third attempt was not made: the cause of those errors was found too
+late for a stage change, its trial and a clean run.
