@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # and a stage whose inputs changed runs again with every later stage.
 STAMPS = FLOW_HOME=$(FLOW_HOME) FLOW_WORK=$(FLOW_WORK) FLOW_SETTINGS="$(FLOW_SETTINGS)" python3 scripts/flow_stamps.py
 
-.PHONY: ci synth floorplan place cts route eco final gds signoff views reports view-timing check-floorplan check-floorplan-only check-flow cases check-cases cell-count picture fourstate scan-shift trunk-report clock-transitions derate-report
+.PHONY: ci synth floorplan place cts route trunk eco final gds signoff views reports view-timing check-floorplan check-floorplan-only check-flow cases check-cases cell-count picture fourstate scan-shift trunk-report clock-transitions derate-report
 
 synth:
 	$(STAMPS) prepare
@@ -46,12 +46,27 @@ route: cts
 	$(ORFS) route
 	$(STAMPS) record route
 
+# Move the clock trunks onto Metal4 and Metal5
+# The stage reads the router's database before fill. Every trunk is routed
+# again on Metal4 and Metal5 around the other wires, then the other nets are
+# routed around the fixed trunks, and a last session checks the result with
+# no net fixed. A failed stage leaves no database behind.
+trunk: route
+	$(STAMPS) prepare
+	$(STAMPS) check trunk || { \
+	  rm -f $(FLOW_RESULTS)/5_trunk* $(FLOW_WORK)/reports/ihp-sg13g2/wrench_duc/base/5_trunk* && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_reroute.tcl RUN_LOG_NAME_STEM=5_trunk_pass && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_others.tcl RUN_LOG_NAME_STEM=5_trunk && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_check.tcl RUN_LOG_NAME_STEM=5_trunk_check && \
+	  test -f $(FLOW_RESULTS)/5_trunk.odb && \
+	  $(STAMPS) record trunk; }
+
 # Mend the routed database
-# The ECO reads the router's database with its fill, and the final stage reads
-# what the ECO writes. A clean database is passed on, and one with misses is
+# The ECO reads the trunk stage's database, and the final stage reads what
+# the ECO writes. A clean database is passed on, and one with misses is
 # repaired in a second session. A failed ECO leaves no database behind, so the
 # final stage can't start from the router's.
-eco: route
+eco: trunk
 	$(STAMPS) prepare
 	$(STAMPS) check eco || { \
 	  rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_4_eco.odb && \

@@ -17,12 +17,21 @@ proc note {text} {
 # only misses that sign-off would see are repaired.
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $::env(RESULTS_DIR)/5_trunk.odb
 set ::clock_tree_built 1
 source $::env(FUNCTIONAL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set eco_block [ord::get_db_block]
+
+# Hold target of the ECO
+# The cells' Liberty of the kit's later revision gives up to 0.045 ns less
+# fast-corner hold slack than the platform's copy that the flow and sign-off
+# read, over every endpoint within 0.08 ns of a miss on the routing of run
+# 014 (run 019); six scan inputs then miss, the worst by 0.011 ns. The ECO
+# also read hold up to 8 ps below sign-off on run 009. So the ECO repairs
+# every endpoint with less than 0.07 ns of hold slack.
+set eco_hold_target 0.07
 
 # Extract the routed wires for each corner
 # Sign-off takes the platform's nominal rules with the capacitance scaled by

@@ -108,7 +108,9 @@ proc extension_turns {ops} {
 # Write a net's wire again as FIXED or ROUTED
 # The detailed router leaves a FIXED wire as it is. A turn that ends in an
 # extended point starts a new path at the turn, so that the router reads it.
-proc fix_wire {net {type FIXED}} {
+# Patches, given as layers and boxes, are added at the end, each as a path of
+# one point with a rectangle around it (see patch_wide).
+proc fix_wire {net {type FIXED} {patches {}}} {
   set wire [$net getWire]
   set ops [wire_ops $net]
   set splits [extension_turns $ops]
@@ -187,6 +189,105 @@ proc fix_wire {net {type FIXED}} {
       }
     }
   }
+  foreach patch $patches {
+    lassign $patch layer x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    $encoder newPath $layer $type
+    $encoder addPoint $x $y
+    $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+  }
   $encoder end
   $net setWireType $type
+}
+
+# Wide wires as the router reads them
+# The detailed router reads each wire segment of a database at its layer's
+# minimum width, whatever the segment's non-default rule. A fixed trunk wire
+# of double width is thus 0.10 um narrower on each side to the router and to
+# its checker than in the layout: run 020 failed sign-off on 27 Metal4
+# spacing errors at such wires, which neither had reported. Sign-off's routing
+# check writes each such segment as a minimum-width path plus a full-width
+# rectangle. patch_wide gives each wide segment of a net a rectangle of its
+# own, a patch in the router's terms, that covers the segment exactly, so
+# that the router and its checker see the full width and the layout stays as
+# it is.
+
+# List the wire shapes of a net that are wider than their layer's rule
+# Each item is a layer and a box.
+proc wide_shapes {net} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$item cget -layer]
+      set width [$layer getWidth]
+      if {min([$shape getDX], [$shape getDY]) > $width} {
+        lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+# List the patches that a net's wire already has, as layers and boxes
+proc wire_patches {ops} {
+  set patches {}
+  set layer ""
+  set last {}
+  foreach item $ops {
+    switch [lindex $item 0] {
+      path - junction - short - vwire {
+        set layer [lindex $item 1]
+      }
+      point - point_ext {
+        set last [lrange $item 2 3]
+      }
+      via - tech_via {
+        set via [lindex $item 2]
+        if {[$via getBottomLayer] eq $layer} {
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$via getBottomLayer]
+        }
+      }
+      rect {
+        lassign $last x y
+        lassign [lrange $item 1 end] dx1 dy1 dx2 dy2
+        lappend patches [list $layer [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+          [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}]]
+      }
+    }
+  }
+  return $patches
+}
+
+# Give each wide segment of a net a patch of its size
+# A segment that already has one keeps it, so the step can run on a net
+# twice. Returns the number of patches added.
+proc patch_wide {net} {
+  if {[$net getWire] eq "NULL"} {
+    return 0
+  }
+  set have {}
+  foreach patch [wire_patches [wire_ops $net]] {
+    dict set have $patch 1
+  }
+  set add {}
+  foreach shape [wide_shapes $net] {
+    if {![dict exists $have $shape]} {
+      lappend add $shape
+    }
+  }
+  if {[llength $add] > 0} {
+    fix_wire $net [$net getWireType] $add
+  }
+  return [llength $add]
 }

@@ -23,7 +23,9 @@ STAGES = [
     ("cts", ["flow/cts.tcl", "flow/clock_sinks.tcl", "flow/sram_clock.tcl", "flow/sram_join.tcl",
              "flow/trunk.tcl"], ["4_"]),
     ("route", ["flow/global_route.tcl"], ["5_1_", "5_2_", "5_3_", "5_route.sdc", "route.guide"]),
-    ("eco", ["flow/eco.tcl", "flow/eco_load.tcl", "flow/eco_repair.tcl", "flow/fix_wire.tcl", "flow/route_release.tcl"], ["5_4_", "5_route.odb"]),
+    ("trunk", ["flow/trunk_reroute.tcl", "flow/trunk_others.tcl", "flow/trunk_check.tcl", "flow/trunk_log.tcl",
+               "flow/fix_wire.tcl"], ["5_trunk"]),
+    ("eco", ["flow/eco.tcl", "flow/eco_load.tcl", "flow/eco_repair.tcl", "flow/fix_wire.tcl", "flow/trunk_log.tcl"], ["5_4_", "5_route.odb"]),
     ("final", [], ["6_"]),
 ]
 

@@ -166,16 +166,17 @@ if {[catch {
     finish [list "the database has no rows, so the pin access window is unknown"]
   }
   set window [[[lindex $rows 0] getSite] getHeight]
-  puts "trunk_report: a trunk net is a clock net driven by its root port or by a buffer or inverter, with only buffers and inverters as loads"
+  puts "trunk_report: a trunk net is a clock net from its root port through buffers, inverters and clock gates that drives at least one of them and no other pin"
   puts "trunk_report: pin access is a via, or a segment with both ends within [um $window] um (one row) of one pin of its net"
 
   # Walk each clock from its port
   # The walk passes through buffers, inverters and clock gates. A net that
-  # drives a register, clock gate or memory clock pin is a leaf net. A net
-  # that drives buffers and clock gates only, or a clock gate output that
-  # drives buffers only, is a gate net, which is reported but not judged.
+  # drives a register or memory clock pin, or nothing but sinks, is a leaf
+  # net. Every other net lies between the root and the last buffer level, so
+  # the specification counts it as trunk and it is judged as one. Among them,
+  # a net that drives clock gates beside buffers, or a clock gate output that
+  # drives buffers only, is counted as a gate net as well.
   set trunk_nets {}
-  set gate_nets {}
   foreach port_name $clock_ports {
     set bterm [$block findBTerm $port_name]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -221,21 +222,20 @@ if {[catch {
       dict with loads {
         if {$sink > 0 || $buffer + $gate == 0} {
           set class leaf
-        } elseif {$driver ne "gate" && $gate == 0} {
-          set class trunk
         } else {
-          set class gate
+          set class trunk
+          if {$driver eq "gate" || $gate > 0} {
+            dict incr counts gate
+          }
         }
       }
       dict incr counts $class
       if {$class eq "trunk"} {
         lappend trunk_nets [list $port_name $net]
-      } elseif {$class eq "gate"} {
-        lappend gate_nets [list $port_name $net]
       }
     }
     dict with counts {
-      puts "trunk_report: $port_name has $trunk trunk nets, $gate gate nets and $leaf leaf nets"
+      puts "trunk_report: $port_name has $trunk trunk nets ($gate of them at clock gates) and $leaf leaf nets"
       if {$trunk == 0} {
         lappend problems "$port_name has no trunk nets, so its clock tree is not built"
       }
@@ -276,16 +276,14 @@ if {[catch {
   }
 
   # Measure the routed nets
-  foreach class {trunk gate} {
-    foreach port_name $clock_ports {
-      set lengths($class,$port_name) {}
-      set vias($class,$port_name) {}
-    }
-    foreach entry [set ${class}_nets] {
-      lassign $entry port_name net
-      if {[$net getWire] ne "NULL"} {
-        measure_net $net $window lengths($class,$port_name) vias($class,$port_name)
-      }
+  foreach port_name $clock_ports {
+    set lengths(trunk,$port_name) {}
+    set vias(trunk,$port_name) {}
+  }
+  foreach entry $trunk_nets {
+    lassign $entry port_name net
+    if {[$net getWire] ne "NULL"} {
+      measure_net $net $window lengths(trunk,$port_name) vias(trunk,$port_name)
     }
   }
 
@@ -321,18 +319,6 @@ if {[catch {
     }
     if {$lower_vias > 0} {
       lappend problems "$port_name has $lower_vias trunk vias below Metal4 away from every pin of their net"
-    }
-  }
-
-  # Report the gate nets
-  foreach port_name $clock_ports {
-    set parts {}
-    foreach key [lsort -dictionary [dict keys $lengths(gate,$port_name)]] {
-      lassign $key access layer_name width
-      lappend parts "$access $layer_name [um $width] um wide [um [dict get $lengths(gate,$port_name) $key]] um"
-    }
-    if {[llength $parts] > 0} {
-      puts "trunk_report: $port_name gate nets, not judged: [join $parts {, }]"
     }
   }
 
