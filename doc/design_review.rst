@@ -12,13 +12,13 @@ review.
 
 Testbench runs are named by their plusarg, for example ``+test=ilas``. A
 finding is closed when its covering run passes. R12 is closed by the full
-sign-off of run 008 and again by runs 012 and 014 (release 1.0). R11 is
-still open, because the trunk report of release 1.0 finds 1,057 um of trunk
-off Metal4 and Metal5, mostly Metal3 joins between neighbouring trunk
-buffers, after five routing attempts that did not give a clean layout
-(runs/010_trunk_first.rst) and a trunk stage that met the trunk report but
-left shorts between trunk nets (run 016), and later 27 Metal4 spacing errors
-at its trunk wires (run 020).
+sign-off of run 008 and again by runs 012, 014 (release 1.0) and 023
+(release 1.1). R11 is closed by run 023 (release 1.1): the trunk report
+finds all 78,692 um of trunk away from pin access on Metal4 and Metal5 at
+0.40 um, the nets through clock gates included, after the trunk stage that
+routes every trunk again on Metal4 and Metal5 with its wide segments seen at
+full width by the router and its checker (runs/022_trunk_attempt3.rst).
+Release 1.0 had left 1,057 um of trunk off those layers.
 
 .. list-table::
    :header-rows: 1
@@ -143,13 +143,15 @@ at its trunk wires (run 020).
      - Trunk rule and the Metal4 to Metal5 range on all three clocks. The
        trunk report covers every root.
      - Trunk report after detailed routing, with zero length off Metal4 and
-       Metal5 at the double rule for each clock. Open: 1,057 of 75,954 um
-       off Metal4 and Metal5 in runs 011, 012 and 014 (release 1.0). Routing the trunks alone first put
-       all of them on Metal4 and Metal5 but left shorts at ten trunk via
-       stacks (run 010). A trunk stage on the finished routing passed the
-       trunk report but left 5 shorts between trunk nets (run 016); with its
-       passes checked, 27 Metal4 spacing errors at its wide trunk wires
-       remained at sign-off (run 020).
+       Metal5 at the double rule for each clock. Closed: 0 of 78,692 um off
+       Metal4 and Metal5 in run 023 (release 1.1), with sign-off's routing,
+       drc and lvs passing. Release 1.0 (run 014) left 1,057 of 75,954 um
+       off them; the trunk stage's earlier versions left shorts (run 016)
+       and 27 Metal4 spacing errors at wide trunk wires (run 020). The
+       trunks' spacing of 0.42 um is not checked by the report: a scratch
+       measurement in run 023 found every trunk shape on Metal4 and Metal5
+       at least 0.42 um from other nets, but for one via stack at a leaf
+       buffer's pin.
    * - R12
      - After stitching, ``scan_out`` is a functional flip-flop's output that
        toggles in ``func`` with no output delay, so the constrained check

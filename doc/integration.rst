@@ -11,10 +11,9 @@ Wrench-DUC interface specification, and the derivation of sizes and budgets in
 the Wrench-DUC specification and plan.
 
 The figures that depend on the layout (size, clock insertion delays, power,
-IR drop, margins) are measured on release 1.0, whose layout comes from run
-014 (commit 2b59dab). Run 012 (commit 7795c5b) built the same database bit
-for bit, so a figure that names run 012 holds for release 1.0 unchanged. The
-views listed below were written from run 014.
+IR drop, margins) are measured on release 1.1, whose layout comes from run
+023, a clean ``make signoff`` of commit 0be5955. The views listed below were
+written from run 023.
 
 Pins and edges
 --------------
@@ -117,21 +116,21 @@ hold checks at the block need it from your wires.
      - Shortest insertion delay, rise / fall (ns)
      - Longest insertion delay, rise / fall (ns)
    * - ``core_clk``
-     - 2.025 / 2.000
-     - 2.373 / 2.462
+     - 2.031 / 2.008
+     - 2.380 / 2.469
    * - ``rx_clk``
-     - 1.012 / 0.960
-     - 1.201 / 1.256
+     - 1.017 / 0.965
+     - 1.204 / 1.260
    * - ``apb_pclk``
-     - 0.870 / 0.838
-     - 0.956 / 0.917
+     - 0.868 / 0.837
+     - 0.953 / 0.919
 
 The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-of the slow corner's Liberty view of release 1.0 (run 014), written from the
+of the slow corner's Liberty view of release 1.1 (run 023), written from the
 platform's cell Liberty that the flow and sign-off read. The Liberty view of
-each corner carries that corner's values: ``core_clk`` 1.274 to 1.623 ns at
-the typical corner and 0.863 to 1.138 ns at the fast corner
-(runs/014_release_views.rst).
+each corner carries that corner's values: ``core_clk`` 1.285 to 1.639 ns at
+the typical corner and 0.873 to 1.154 ns at the fast corner
+(runs/023_release.rst).
 
 Power
 -----
@@ -169,7 +168,7 @@ IR-drop share
 
 The block's own static drop is within 3% of the supply on each rail, measured
 from the feed points to the cells and macros at the workload's power. The
-planned drop is under 2 mV. Run 012, whose database release 1.0 repeats, measured 2.33 mV (0.19%) on
+planned drop is under 2 mV. Run 023 (release 1.1) measured 2.34 mV (0.19%) on
 ``VDD`` and 1.21 mV (0.10%) on ``VSS`` at 126.1 mW, the typical-corner power of
 the testbench's workload run, fed at the 270 ``VDD`` and 280 ``VSS`` points
 above.
@@ -220,15 +219,15 @@ the routed block first.
    * - SDC
      - one file for each mode, ``func`` and ``shift``
 
-For release 1.0 the views are wrench_duc.gds, wrench_duc.v, wrench_duc.lef,
+For release 1.1 the views are wrench_duc.gds, wrench_duc.v, wrench_duc.lef,
 wrench_duc_slow.lib, wrench_duc_typ.lib, wrench_duc_fast.lib, the SPEF of
 each corner under the same names, wrench_duc_func.sdc and
-wrench_duc_shift.sdc, written by ``make views`` in run 014. Each was loaded
+wrench_duc_shift.sdc, written by ``make views`` in run 023. Each was loaded
 once with the kit's tools there: the GDS and LEF with KLayout and the kit's
 technology and map file, the LEF with OpenROAD on the kit's technology LEF,
 and the Liberty, netlist, SPEF and SDC with OpenSTA, which timed the netlist
 to the sign-off's slack at the slow corner and in every hold check
-(runs/014_release_views.rst).
+(runs/023_release.rst).
 
 Constraints and the grade
 -------------------------
@@ -285,7 +284,7 @@ The port budgets of the block in ``func`` are:
 Margins at the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-Run 012, whose database release 1.0 repeats, left these margins inside the budgets above, in mode
+Run 023 (release 1.1) left these margins inside the budgets above, in mode
 ``func`` with the sign-off parasitics (the reports of ``make reports``). A
 positive figure is time that the block does not use, beyond the outside
 delay that the constraints give the chip.
@@ -299,28 +298,28 @@ delay that the constraints give the chip.
      - Hold, fast corner (ns)
      - Hold, slow corner (ns)
    * - receive lane inputs
-     - 2.581
-     - 0.064
-     - 0.240
+     - 2.572
+     - 0.153
+     - 0.463
    * - ``sysref``
-     - 1.766
-     - 0.214
-     - 0.632
+     - 1.752
+     - 0.221
+     - 0.641
    * - APB inputs
-     - 6.737
-     - 0.090
-     - 0.297
+     - 6.839
+     - 0.087
+     - 0.292
    * - transmit lane outputs
-     - 3.185
-     - 0.201
-     - 0.556
+     - 3.190
+     - 0.204
+     - 0.552
    * - APB outputs
-     - 9.913
-     - 0.143
-     - 0.422
+     - 9.937
+     - 0.148
+     - 0.433
 
-The block's own worst setup slack is +0.119 ns at the slow corner and its
-worst hold slack +0.028 ns at the fast corner, both inside the block.
+The block's own worst setup slack is +0.108 ns at the slow corner and its
+worst hold slack +0.069 ns at the fast corner, both inside the block.
 
 The Liberty views do not carry the grade's derates. ``write_timing_model``
 writes the same model with and without them: on the database of run 011's
@@ -333,16 +332,18 @@ once, as to your own cells. The SDC views carry the derates as plain
 ``set_timing_derate`` lines.
 
 The views and sign-off read the cells' Liberty of the flow's platform
-(revision 0.1.3). The kit's own copy is a later revision (0.1.4), and on it
-six scan inputs inside the block miss hold at the fast corner, the worst
-``u_config_sync/core_active`` SCD by 0.011 ns; ``make view-timing`` shows it
-(run 019). Time the block with the platform's copy, as its sign-off did, or
-expect those misses inside the block if your chip times with the kit's copy.
+(revision 0.1.3). The kit's own copy is a later revision (0.1.4). ``make
+view-timing`` times the views with both, one corner and mode a session. On
+release 1.1 neither has a miss: with the kit's copy the worst hold slack is
++0.028 ns at the fast corner and the worst setup slack +0.075 ns at the slow
+corner, against +0.069 and +0.108 ns with the platform's copy (run 023). The
+ECO gives every endpoint 0.07 ns of hold for this reason. Time the block with
+the copy that your chip uses; with the kit's, expect the smaller setup margin.
 
 The written SDC of each mode takes the reference registers of its port
 budgets at the slow corner. Sign-off chooses them again at each corner, so at
 the fast corner the SDC can differ from sign-off by a few tens of picoseconds
-(``sysref`` setup 2.752 ns against 2.766 ns).
+(``sysref`` setup 2.751 ns against 2.759 ns in release 1.1).
 
 SYSREF and SYNC~
 ----------------

@@ -21,8 +21,12 @@ hand-off. Flow results go to ``build/flow``, sign-off results to
      - the flow up to that stage
    * - ``make cts``, ``make route``
      - the clock tree, and global and detailed routing
+   * - ``make trunk``
+     - the trunk stage: the clock trunks routed again on Metal4 and Metal5 on
+       the routed database, the other nets routed again around them, and the
+       result checked with no net fixed
    * - ``make eco``
-     - the ECO stage on the routed database
+     - the ECO stage on the trunk stage's database, with its hold target
    * - ``make final``, ``make gds``
      - the final stage and the GDS
    * - ``make signoff``

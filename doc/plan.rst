@@ -765,31 +765,49 @@ Metal4 and Metal5 at the double rule, apart from pin access.
 
 The detailed router keeps no layer range for a single net, and with all nets
 routed together it joins neighbouring trunk buffers by Metal2 and Metal3 runs
-of up to 24 um (run 009). The released flow routes the trunks with all other
-nets, so the trunk rule is not met: 1,057 um of trunk lies off Metal4 and
-Metal5 (signoff/pending). Routing the trunks first and alone left shorts at
-trunk via stacks that the router could not clear (run 010). A trunk stage on
-the finished routing met the trunk report, but left shorts and spacing
-errors between trunk nets on Metal4 and Metal5 that the router, which does
-not check two fixed nets against each other, did not report (runs 015 and
-016). With its trunk pass checked by the router's checker and its result
-checked with no net fixed (runs 017 and 018), the shorts were gone, but
-sign-off still found 27 Metal4 spacing errors between trunk wires of the
-double width and other nets' via stacks and wires, which neither the router
-nor its checker reports on a wire of a non-default rule (run 020). Neither
-is in the released flow.
+of up to 24 um (run 009). Routing the trunks first and alone left shorts at
+trunk via stacks that the router could not clear (run 010). The flow
+therefore has a trunk stage on the finished routing, before the ECO:
+
+* every trunk net is routed again on Metal4 and Metal5 alone, with every
+  other wire held fixed, so that each trunk pin is reached by a via stack
+  that avoids the pin access of the routed neighbours;
+* each wide trunk segment then gets a patch of its exact size, because the
+  router reads a segment of a database at its layer's minimum width and
+  skips its non-default rule; without the patches, the router and its
+  checker saw a fixed 0.40 um trunk wire as 0.20 um wide, and sign-off found
+  27 Metal4 spacing errors beside such wires (run 020);
+* the session stops when the router's checker, over the whole block, finds a
+  marker that only a trunk can clear;
+* a second session fixes the trunks and routes every other net again from
+  its guides around them, with antenna repair;
+* a third session reads the result afresh, with no net fixed, and fails on
+  any marker of the router's checker.
+
+The trunk report also judges the nets through clock gates, since each lies
+between the root and the last buffer level. On the routing of release 1.0 it
+finds 1,082 um of trunk off Metal4 and Metal5 with them; after the trunk
+stage it finds none (run 022).
 
 ECO stage
 ~~~~~~~~~
 
-An ECO stage runs on the routed database before the final stage. It extracts
-the routed wires at the slow and fast corners, with the capacitance scaled as
-sign-off scales it, and times the functional mode with the sign-off
+An ECO stage runs on the trunk stage's database before the final stage. It
+extracts the routed wires at the slow and fast corners, with the capacitance
+scaled as sign-off scales it, and times the functional mode with the sign-off
 constraints, without the flow's memory hold margin. When it finds no setup,
-hold, slew or capacitance miss, it passes the database on unchanged. Otherwise
-it holds every clock net's wire fixed, repairs the misses with the placed cells
-locked, routes the changed nets again and reports what it changed in
+slew or capacitance miss and no hold slack under its target of 0.07 ns, it
+passes the database on unchanged. Otherwise a repair session holds the
+trunks fixed with their patches, repairs the misses with the placed cells
+locked, puts a delay cell in front of each endpoint under the hold target,
+routes every other net again from its guides, repairs antennas, stops on any
+router marker or unrouted net, and reports what it changed in
 ``5_4_eco.rpt``. The shift mode is left to sign-off.
+
+The hold target covers the cells' Liberty of the kit's later revision, which
+gives up to 0.045 ns less fast-corner hold slack than the platform's copy
+that the flow and sign-off read, over every endpoint within 0.08 ns of a
+miss on the routing of run 014 (run 019).
 
 Grade
 -----

@@ -256,3 +256,21 @@ Runs
      - 0
      - 0 router markers, 0 drc markers
      - as run 014
+   * - 022 trunk stage, attempt 3: wide trunk segments given patches so that the router and its checker see their full width, all 351 trunks routed in one pass; a held-trunk try was stopped in its second session
+     - 0be5955 (scripts tried in a work folder on run 014's routing)
+     - GDS; sign-off's routing, drc and lvs only
+     - +0.108 (ECO judgement)
+     - 0
+     - +0.069 (ECO judgement, fast)
+     - 0
+     - 0 router and checker markers; routing, drc and lvs pass
+     - as run 014, plus 38 delay cells
+   * - 023 release 1.1: ``make signoff`` of 0be5955 in a fresh clone, with views, reports and view timing (SIGNOFF PASS, 30 checks; 8 of 8 scripts; trunk report passes)
+     - 0be5955
+     - full sign-off
+     - +0.108
+     - 0
+     - +0.069 (fast), +0.148 (typical), +0.266 (slow)
+     - 0
+     - 0 router markers, 0 drc markers
+     - 2,206,891 um2 die, 55.6%

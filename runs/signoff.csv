@@ -1,17 +1,17 @@
 name,figure,value
 wrench_duc,bench_latency_cycles,15
 wrench_duc,bench_output_msps,550.2
-wrench_duc,cell_area_um2,611571
+wrench_duc,cell_area_um2,612209
 wrench_duc,core_area_um2,2.13872e+06
 wrench_duc,die_area_um2,2.20689e+06
-wrench_duc,excepted_endpoints,8624
+wrench_duc,excepted_endpoints,8638
 wrench_duc,exceptions,32
-wrench_duc,hold_slack_ns,0.028223
+wrench_duc,hold_slack_ns,0.068647
 wrench_duc,latency_spread_cycles,0
 wrench_duc,max_delays_ns,46.87
 wrench_duc,period_ns,7.27
-wrench_duc,power_mw,126.115
-wrench_duc,setup_slack_ns,0.119211
+wrench_duc,power_mw,126.136
+wrench_duc,setup_slack_ns,0.107558
 wrench_duc,synth_cells,33151
-wrench_duc,timed_endpoints,24661
-wrench_duc,wire_length_um,1.71332e+06
+wrench_duc,timed_endpoints,24668
+wrench_duc,wire_length_um,1.71141e+06
