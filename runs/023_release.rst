@@ -180,9 +180,18 @@ database (run 014) gives the same one pair. The script is not in the
 repository and was not run on a bad input; this is a record of one
 measurement, not a check.
 
+Record compared
+---------------
+
+After the views, the sign-off command ran once more in the same clone on
+the same build, without ``--record`` and with its own ``--out``, so that the
+record check compared the runs/signoff.csv that run 023 had written::
+
+  PASS  record       18 of 18 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 1171 s
+  SIGNOFF PASS wrench_duc: 31 passed; not applicable: frozen, rebuilt, levels
+
 Not checked
 -----------
 
 * The views were not used in a chip-level session.
-* A sign-off run that compares the record written here was not part of this
-  run.

@@ -6,7 +6,7 @@ Wrench-DUC is the two-channel JESD204B interpolating digital upconverter of a DA
 
 ## Status
 
-**Release 1.1 is signed off.** Its build inputs are those of commit 0be5955. Run 023, a `make signoff` of 0be5955 in a fresh clone with an empty `build/`, at 8 threads and seed 42, with `HOME` set to an empty folder, ended in SIGNOFF PASS with 30 checks passing (frozen, rebuilt, levels and record not applicable; record because that run wrote runs/signoff.csv), and all eight of the project's scripts passed: cell count, floorplan, derates, clock transitions, trunk report, four-state, scan shift and the sign-off command itself. `make views`, `make reports` and `make view-timing` then ran in the same clone (runs/023_release.rst).
+**Release 1.1 is signed off.** Its build inputs are those of commit 0be5955. Run 023, a `make signoff` of 0be5955 in a fresh clone with an empty `build/`, at 8 threads and seed 42, with `HOME` set to an empty folder, ended in SIGNOFF PASS with 30 checks passing (frozen, rebuilt, levels and record not applicable; record because that run wrote runs/signoff.csv), and all eight of the project's scripts passed: cell count, floorplan, derates, clock transitions, trunk report, four-state, scan shift and the sign-off command itself. `make views`, `make reports` and `make view-timing` then ran in the same clone, and the sign-off command ran once more there without `--record`: SIGNOFF PASS with 31 checks, its record check comparing the runs/signoff.csv that run 023 wrote (runs/023_release.rst).
 
 | release | build inputs (commit) | release run | signed off |
 |---|---|---|---|
