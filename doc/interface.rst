@@ -825,6 +825,50 @@ exactly from the seventh core cycle after the load of the shadow register. In
 the cycles before, the output samples are taken from y or are 0, but which
 ones is not specified.
 
+Spectral inversion
+~~~~~~~~~~~~~~~~~~
+
+Each channel can invert its output spectrum. While ``CTRL.CHn_INV`` is 1 in
+the channel's shadow, every Q sample that the channel sends is negated, and
+every I sample is sent as it is. The negation is the last step of the chain:
+it acts on the delay line's output z of the Q component, as the samples enter
+the transmit lane, so
+
+  zQ'[j] = sat16(-zQ[j]),   zI'[j] = zI[j],
+
+where sat16 clips to -32768 to 32767. The only value that the clip changes is
+-32768, which is sent as +32767 and never wraps back to -32768. Every other
+value v is sent as -v exactly, and 0 stays 0, so the zeros of a disabled
+channel, of the delay line before its samples arrive and of the ILAS frames
+are not changed. Negating the mixer's output instead would not give -v at the
+ports, because the halfband rounds half up and clips, and neither is
+symmetric about 0.
+
+The negated samples are then mapped, scrambled and given character
+replacement in DATA as any other samples, so a frame whose octet 3 repeats
+under inversion is replaced as such. Control characters, CGS and ILAS are not
+affected. The inversion changes no latency: a frame leaves in the same cycle
+with the bit at 0 or 1, and the latency stays 15 cycles (section Latency).
+While both bits are 0, every octet at the ports is that of a block without
+spectral inversion, cycle for cycle.
+
+A configuration load that changes ``CHn_INV`` in cycle e, the cycle in which
+the shadow register is loaded, takes effect at one lane word: the Q lane of
+channel n sends words under the old setting up to cycle e + 2 and under the
+new one from cycle e + 3. Both samples of a word are always sent under the
+same setting, and the I lane never changes. The bit is a field of CTRL, so it
+is staged, loaded by UPDATE and refused while BUSY is 1 like every other
+field, and the automatic load after each reset loads it again. After a core
+reset the shadow holds 0 until the automatic load brings the staged value,
+and after an APB reset the staged value is 0. A receive reset does not change
+it, and neither does SYSREF: the bit does not depend on the LMFC, so a load
+in DATA changes the samples at once, without a resynchronization, and a
+SYSREF before or after the load changes nothing in the inversion.
+
+Software can tell a block with spectral inversion from one without: CTRL
+bits 6 and 7 read back as written here, and as 0 in a block without it. The
+ID register is the same in both.
+
 Disabled channel
 ~~~~~~~~~~~~~~~~
 
@@ -1156,7 +1200,7 @@ Map
      - CTRL
      - RW
      - 0x0000_003F
-     - channel, link, receive and scrambler enables
+     - channel, link, receive and scrambler enables, spectral inversion
    * - 0x008
      - LINK_CFG
      - RW
@@ -1255,6 +1299,16 @@ Fields
      - SCR
      - 1
      - scrambling on both transmit links
+   * - CTRL
+     - 6
+     - CH0_INV
+     - 0
+     - spectral inversion of channel 0: its Q samples are negated
+   * - CTRL
+     - 7
+     - CH1_INV
+     - 0
+     - spectral inversion of channel 1
    * - LINK_CFG
      - [4:0]
      - K_MINUS_1
@@ -1447,6 +1501,9 @@ load, and the exact cycle is not visible at the ports.
        accumulator at 0 in its c0 and has no other effect.
    * - POFF
      - Changes the output phase at once.
+   * - CHn_INV
+     - As in the section Spectral inversion: the Q lane of the channel follows
+       the new value from the third cycle after the load.
    * - DELAY
      - As in the section Delay line.
 

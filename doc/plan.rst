@@ -200,6 +200,16 @@ logic cells, without buffers and ties, and are replaced by the first synthesis.
      - 33,800
      - 32,127
 
+Release 1.2 adds spectral inversion (Wrench-DUC interface specification,
+section Spectral inversion). CTRL grows to 8 bits in ``duc_apb_regs``, its
+held copy and a shadow bit per channel in ``duc_config_sync``, and the frame
+register of each Q lane in ``duc_tx_lane`` takes the delay line's samples
+negated and clipped while its channel's shadow bit is 1. The frame register
+already takes the delay line's outputs through two selects alone, so the
+negation adds no stage and the latency stays 15 cycles. The I lanes carry no
+inversion logic. The change is made as a functional ECO on release 1.1's
+layout (section Release 1.2 ECO).
+
 The estimates add up to 33,900 cells, and the die size below uses 33,800. The
 synthesis column gives the logic cells of the first synthesis at 15 taps,
 without buffers, ties and macros, as recorded in the run record First
