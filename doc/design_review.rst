@@ -226,3 +226,170 @@ the fault.
      - ``test=resets``: core reset with K = 16 staged and no software write,
        an early SYSREF that must not bring the links up, and APB resets 0 to 6
        cycles into a load, each followed by K = 32 behaviour.
+
+Spectral inversion review of release 1.2
+----------------------------------------
+
+The specification of spectral inversion (Wrench-DUC interface specification,
+section Spectral inversion) was worked through case by case before its RTL was
+written, as the testbench sees it, from the ports alone. The port timing e + 3
+was checked against release 1.1. There the delay line's output enters the
+transmit lane unregistered and passes its frame, scrambler and port registers,
+three stages, as an enable passes the link's state and control registers and
+the port register. The sample values come from the reference model, and
+nothing else was run. Each finding is resolved in that section, and each
+covering check is still to be added to the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 28
+
+   * - Id
+     - Finding
+     - Severity
+     - Resolution
+     - Covering test
+   * - S5
+     - The load cycle e is not visible at the ports, so the rule "old setting
+       up to e + 2, new from e + 3" cannot be checked, and the text gave no
+       bound that can. A design that applied the bit 300 cycles late, or at
+       the next multiframe, would pass every check written from it.
+     - serious
+     - Three port bounds. DATA words before the edge that completes the
+       UPDATE write are under the old setting, those after the setup cycle of
+       a later read of BUSY 0 under the new one, and the setting changes once
+       between them, at a word boundary. The exact cycle shows when the same
+       load changes the other link's enable (/K/ or zeros from e + 3). The
+       switch is not tied to a multiframe.
+     - Inversion switch in DATA (``test=inversion``): link 0 in DATA with the
+       passthrough case, CH0_INV set and cleared by UPDATE at ten phases
+       across a multiframe. On descrambled lane 1 words check the bounds, a
+       single switch and both samples of every word under one setting, with
+       lanes 0, 2 and 3 unchanged. Switch cycle: link 1 OFF, one load sets
+       LINK1_EN and CH0_INV, and the first inverted lane 1 word leaves with
+       the first /K/ of lanes 2 and 3. One load of both bits switches lanes
+       1 and 3 in the same cycle.
+   * - S6
+     - With SCR = 1 every scrambled octet after a switch differs from the
+       uninverted stream, even where the Q samples are 0, so "takes effect at
+       one lane word" did not describe the ports. The text did not say whether
+       the scrambler history restarts at the switch. If it did, the DAC's
+       descrambler would decode up to 15 bits after it wrongly.
+     - moderate
+     - The history runs on across the switch, with no ILAS and no event. The
+       ports are checked against the sent words scrambled with one continuous
+       history, or after descrambling, where the switch falls at exactly one
+       word.
+     - Scrambler across the switch (``test=inversion``, SCR = 1): raw lane 1
+       octets against the model that scrambles the sent samples, negated from
+       the switch word on, with one history. The DAC model recovers every
+       sample, the switch word included. STATUS.TX0_DATA stays 1, and no
+       TX0_RESYNC, /K/ or ILAS appears.
+   * - S7
+     - With SCR = 0 the text did not say whether octet 3 of the first frame
+       after a switch is compared with the previous octet 3 as sent or as it
+       would be under the new setting. With the odd Q sample at 1, octet 3 is
+       0x01 before the switch and 0xFF after. A design that compares under the
+       new setting sends /F/, the DAC restores 0x01, and -1 arrives as -255.
+     - moderate
+     - Octet 3 is compared with octet 3 of the previous frame as that frame
+       was sent, under the setting that applied to it.
+     - Replacement across the switch (``test=inversion``, SCR = 0, FTW = 0,
+       I = 0): host Q = 1 (zQ = 1, octet 3 0x01 then 0xFF), where the first
+       word after the switch is never replaced, and host Q = 4610 (zQ =
+       0x1200, octet 3 0x00 under both settings), where it is sent as /F/ or
+       /A/ whenever the previous frame was not replaced. The DAC model
+       restores every sample.
+   * - S8
+     - The rule for -32768 had no port stimulus. The halfband example is
+       stated at the halfband input, and with I = 0 at FTW = 0 a host Q of
+       32767 reaches only 32751 there. The text did not say that -32768 also
+       reaches odd samples, from a clipped mixer output through the centre
+       tap, so a design that clips the even samples alone would pass a test
+       built on that example.
+     - moderate
+     - -32768 reaches z in even and odd samples. Host frames I = Q = -32768 at
+       FTW = 0 put it in both samples of every word, sent inverted as
+       0xFF7F_FF7F. Host Q = +32767, +32767, -32767, -32767 with I = 0 gives,
+       also at FTW = 0,
+       even Q samples +32767, 0, -32768, 0. An inverted channel's Q lane never
+       carries -32768.
+     - Inversion at full scale (``test=tones`` with CH0_INV = 1, and the
+       constant -32768 frames): every Q sample that the model gives as -32768,
+       a quarter of the even and of the odd Q samples of channel 0 in
+       ``tones_fs4``, leaves as +32767, and every other v as -v. No
+       descrambled Q sample of an inverted channel is 0x8000, and lane 0
+       equals the uninverted model.
+   * - S9
+     - The reset rules named only shadow and staged bits, which the ports do
+       not show. After an APB reset in DATA with CH0_INV at 1, the text left
+       open when lane 1 stops being inverted and whether the links restart.
+       After a core reset the shadow is 0 until the automatic load, which
+       read as if uninverted data could leave first. A receive reset and
+       SYSREF had no stated port outcome.
+     - moderate
+     - After a core reset no link reaches DATA before the automatic load, so
+       every DATA word follows the staged bit without a write. After an APB
+       reset the Q lanes stay inverted in DATA until the automatic load
+       brings 0, and are uninverted from the first read of BUSY 0, with no
+       link restart. A receive reset and SYSREF, on or off the LMFC edges,
+       leave the bits alone.
+     - Inversion across resets (``test=resets``, CH0_INV = 1 loaded, K = 32,
+       SCR = 1): after a core reset and no write, the first DATA word on lane
+       1 is inverted. Across a receive reset in mid-traffic lane 1 is
+       inverted before and after the new release. Across an APB reset in DATA
+       lane 1 is inverted up to the rise of ``apb_presetn`` and uninverted
+       from the first read of BUSY 0, with one switch, TX0_DATA at 1 and CTRL
+       reading 0x3F. Inversion across SYSREF (``test=sysref``): SYSREF on and
+       off the LMFC edges after the load, and a load after a SYSREF, with
+       every DATA word on lane 1 inverted and the run's latency.
+   * - S10
+     - After a load that changes DELAY the delay line's output is unspecified
+       for seven cycles, and the text did not say how the sign rule applies
+       to those samples or from which port cycle the new delay is exact. A
+       design that negates at the delay line's input switches d samples late,
+       256 words at d = 512, which a test at d = 0 cannot see.
+     - moderate
+     - Samples already in the delay line are negated as they leave. In a load
+       that changes both, port words e + 3 to e + 9 carry 0 or sat16(-y[k]),
+       and from e + 10 the new d is exact and negated.
+     - Delay and inversion in one load (``test=inversion``): DELAY0 from 0 to
+       512 with CH0_INV from 0 to 1, and back, in one load that also sets
+       LINK1_EN to mark e. Lane 1 is uninverted at the old d up to e + 2,
+       each Q sample is 0 or sat16(-y[k]) in e + 3 to e + 9, and sat16(-y[j -
+       512]) from e + 10. At a fixed d = 512 a switch meets the bounds of S5.
+   * - S11
+     - In release 1.1 CTRL bits 6 and 7 are reserved, read 0 and ignore
+       writes without an error (its register file keeps bits [5:0] only), so
+       the text's claim holds, but software that wrote 0xFF or 0xFFFF_FFFF to
+       enable everything was correct there and inverts both channels here.
+       The read-back probe also stages its value, which the next UPDATE or
+       the automatic load after a core reset carries.
+     - moderate
+     - Software written for release 1.1 must write bits 6 and 7 as 0. The
+       probe writes bit 6 as 1 while BUSY is 0, reads it and writes CTRL back
+       before the next UPDATE. The bits share byte 0 and ``apb_pstrb[0]``
+       with the enables, follow the BUSY and ``apb_pslverr`` rules of every
+       field, and bits [31:8] stay reserved.
+     - CTRL bits 6 and 7 (``test=apb``): reset value 0x3F, 0xFFFF_FFFF
+       written reads 0xFF with no error, a write with ``apb_pstrb[0]`` at 0
+       or while BUSY is 1 leaves bits [7:0], the latter with
+       ``apb_pslverr``. 0x3F after an APB reset. The probe sequence changes
+       no port, and 0xFF written and loaded inverts lanes 1 and 3.
+   * - S12
+     - "While both bits are 0, every octet at the ports is that of a block
+       without spectral inversion" named neither staged nor shadow bits, was
+       false for ``apb_prdata`` while a 1 is staged but not loaded, and said
+       nothing of one channel inverted, where lanes 0 and 2 and the other Q
+       lane must still match release 1.1. No test compared the releases.
+     - moderate
+     - The statement is on the shadow bits and per lane. The I lanes always,
+       and the Q lane of a channel whose shadow bit is 0, are those of
+       release 1.1 cycle for cycle. With both bits 0 every output is,
+       apart from CTRL bits 6 and 7 read back.
+     - Release 1.1 equivalence: every existing run on release 1.2 with both
+       bits 0, its port trace compared cycle by cycle with the same run on
+       release 1.1, every output equal. One channel inverted (``test=workload``
+       with CH1_INV = 1): lanes 0 to 2 equal release 1.1's trace, lane 3 the
+       model with inversion, ``output_msps`` at least 550 and the latency 15
+       on every lane.

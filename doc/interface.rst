@@ -830,44 +830,109 @@ Spectral inversion
 
 Each channel can invert its output spectrum. While ``CTRL.CHn_INV`` is 1 in
 the channel's shadow, every Q sample that the channel sends is negated, and
-every I sample is sent as it is. The negation is the last step of the chain:
-it acts on the delay line's output z of the Q component, as the samples enter
-the transmit lane, so
+every I sample is sent as it is. Channel 0 sends its Q samples on transmit
+lane 1 and channel 1 on transmit lane 3, the lanes with LID 1. The negation is
+the last step of the chain: it acts on the delay line's output z of the Q
+component, as the samples enter the transmit lane, so
 
   zQ'[j] = sat16(-zQ[j]),   zI'[j] = zI[j],
 
 where sat16 clips to -32768 to 32767. The only value that the clip changes is
--32768, which is sent as +32767 and never wraps back to -32768. Every other
-value v is sent as -v exactly, and 0 stays 0, so the zeros of a disabled
-channel, of the delay line before its samples arrive and of the ILAS frames
-are not changed. Negating the mixer's output instead would not give -v at the
-ports, because the halfband rounds half up and clips, and neither is
-symmetric about 0.
+-32768, which is sent as +32767 (octets 0x7F and 0xFF before scrambling) and
+never wraps back to -32768, so the Q lane of an inverted channel never carries
+-32768. Every other value v is sent as -v exactly, and 0 stays 0, so the zeros
+of a disabled channel, of the delay line before its samples arrive and of the
+receive ILAS frames, which unmap sends as zero, are not changed. Negating the
+mixer's output instead would not give -v at the ports, because the halfband
+rounds half up and clips, and neither is symmetric about 0.
 
-The negated samples are then mapped, scrambled and given character
-replacement in DATA as any other samples, so a frame whose octet 3 repeats
-under inversion is replaced as such. Control characters, CGS and ILAS are not
-affected. The inversion changes no latency: a frame leaves in the same cycle
-with the bit at 0 or 1, and the latency stays 15 cycles (section Latency).
-While both bits are 0, every octet at the ports is that of a block without
-spectral inversion, cycle for cycle.
+The value -32768 reaches z in even samples from a clipped halfband output and
+in odd samples from a clipped mixer output, which the centre tap passes on.
+With FTW = 0 and POFF = 0, host frames with I = Q = -32768 give zQ = -32768 in
+both samples of every word, which then leaves as 0xFF7F_FF7F before scrambling
+instead of 0x0080_0080. Host frames with I = 0 and Q = +32767, +32767, -32767,
+-32767 repeated give the halfband the fs_in/4 tone of the section Halfband
+interpolator at an amplitude of 32751, and its even Q samples leave the delay
+line as +32767, 0, -32768 and 0 repeated.
+
+The negated samples are then mapped, scrambled and given character replacement
+in DATA as any other samples. The scrambler history runs on across a change of
+the setting, with no new ILAS and no event, so a self-synchronous descrambler
+recovers every sample, the first ones under the new setting included. Because
+the history carries the change on, the scrambled octets after a change differ
+from those of the other setting even where the samples are 0. Check them
+against the sent words scrambled with one continuous history, or after
+descrambling. With SCR = 0, octet 3 is compared with octet 3 of the previous
+frame as that frame was sent, under the setting that applied to it. Control
+characters, CGS and ILAS are not affected. The inversion changes no latency: a
+frame leaves in the same cycle with the bit at 0 or 1, and the latency stays
+15 cycles (section Latency).
+
+While ``CHn_INV`` is 0 in the shadow, the Q lane of channel n is that of a
+block without spectral inversion, cycle for cycle, whatever the other
+channel's bit, and the I lanes always are. So while both shadow bits are 0,
+every transmit port and every other output is that of a block without spectral
+inversion, cycle for cycle, apart from CTRL bits 6 and 7 in ``apb_prdata``,
+which read back as written.
 
 A configuration load that changes ``CHn_INV`` in cycle e, the cycle in which
-the shadow register is loaded, takes effect at one lane word: the Q lane of
-channel n sends words under the old setting up to cycle e + 2 and under the
-new one from cycle e + 3. Both samples of a word are always sent under the
-same setting, and the I lane never changes. The bit is a field of CTRL, so it
-is staged, loaded by UPDATE and refused while BUSY is 1 like every other
-field, and the automatic load after each reset loads it again. After a core
-reset the shadow holds 0 until the automatic load brings the staged value,
-and after an APB reset the staged value is 0. A receive reset does not change
-it, and neither does SYSREF: the bit does not depend on the LMFC, so a load
-in DATA changes the samples at once, without a resynchronization, and a
-SYSREF before or after the load changes nothing in the inversion.
+the shadow register is loaded, takes effect at a word boundary. The Q lane of
+channel n sends DATA words under the old setting up to cycle e + 2 and under
+the new one from cycle e + 3. The delay line's output of cycle c leaves the
+ports in cycle c + 3, so samples already in the delay line are negated as they
+leave, whatever the delay. Both samples of a word are always sent under the
+same setting, and the I lanes never change. The switch is not tied to the LMFC
+or to a multiframe, so cycle e + 3 can carry any frame of a multiframe, the
+last one included, and the link stays in DATA. A link in OFF, CGS or ILAS
+shows no change, and its first DATA word is sent under the setting in effect.
 
-Software can tell a block with spectral inversion from one without: CTRL
-bits 6 and 7 read back as written here, and as 0 in a block without it. The
-ID register is the same in both.
+The cycle e is not visible at the ports, but these bounds are:
+
+* every DATA word that leaves before the edge that completes the UPDATE write
+  is sent under the old setting
+* every DATA word that leaves after the start of the setup cycle of a later
+  read of UPDATE that returns BUSY 0 is sent under the new setting
+* between the two, the setting changes exactly once
+
+The cycle itself can be seen when the same load also changes the enable of the
+other link. ``LINKm_EN`` rising or falling in cycle e gives /K/ or zeros on
+that link from cycle e + 3 (section States), the cycle of the first word under
+the new setting. A load that changes both bits switches transmit lanes 1 and 3
+in the same cycle. If the load also changes ``DELAYn``, the samples follow the
+new d exactly from cycle e + 10 at the ports, the seventh cycle after the load
+at the delay line's output (section Delay line). In cycles e + 3 to e + 9 the
+Q samples are the unspecified delay-line outputs, each negated by the new
+setting, so each is 0 or sat16(-y[k]) for some k.
+
+The bits are fields of CTRL, in byte 0 with the enables. They are staged,
+loaded by UPDATE and refused with ``apb_pslverr`` while BUSY is 1 like every
+other field. A CTRL write with ``apb_pstrb[0]`` at 0 leaves them as they are,
+and they read back as written. Bits [31:8] of CTRL stay reserved.
+
+The automatic load after each reset loads the bits again. After a core reset
+the shadow bits are 0 until that load, but no link reaches DATA before it,
+because LMFC valid waits for the load (section LMFC valid). So every DATA word
+after a core reset is sent under the staged setting, without a software write.
+An APB reset returns the staged bits to 0. The core keeps its shadow bits, and
+the Q lanes go on in DATA under the old setting until the automatic load
+brings 0, without a restart of the links. A load that was in progress at the
+reset may first bring the values staged before it. Every DATA word that leaves
+after the start of the setup cycle of the first read of UPDATE that returns
+BUSY 0 after the reset is sent uninverted. A receive reset changes neither the
+staged nor the shadow bits. The Q lanes go on in DATA through the receive
+restart, and the samples after the new release are sent under the same
+setting. SYSREF has no effect on the bits. A SYSREF on the LMFC edges leaves
+the links in DATA, and one that moves the LMFC restarts them. In both cases
+the inversion goes on as it was. A load and a SYSREF alignment in the same
+cycle both take effect.
+
+The ID register is the same in blocks with and without spectral inversion. In
+a block without it, CTRL bits 6 and 7 are reserved, so they read 0 and ignore
+writes. To tell the two apart, write CTRL with bit 6 at 1 while BUSY is 0,
+read it back, and write CTRL back before the next UPDATE. A core reset in
+between would load the probe value, since the automatic load carries the
+staged values. Software written for a block without spectral inversion must
+write CTRL bits 6 and 7 as 0, since this block acts on them.
 
 Disabled channel
 ~~~~~~~~~~~~~~~~
@@ -1303,12 +1368,14 @@ Fields
      - 6
      - CH0_INV
      - 0
-     - spectral inversion of channel 0: its Q samples are negated
+     - spectral inversion of channel 0, 1 to negate its Q samples on
+       transmit lane 1
    * - CTRL
      - 7
      - CH1_INV
      - 0
-     - spectral inversion of channel 1
+     - spectral inversion of channel 1, 1 to negate its Q samples on
+       transmit lane 3
    * - LINK_CFG
      - [4:0]
      - K_MINUS_1
@@ -1502,8 +1569,9 @@ load, and the exact cycle is not visible at the ports.
    * - POFF
      - Changes the output phase at once.
    * - CHn_INV
-     - As in the section Spectral inversion: the Q lane of the channel follows
-       the new value from the third cycle after the load.
+     - The Q lane of the channel follows the new value from the third cycle
+       after the load, also in DATA and without a restart. The section
+       Spectral inversion gives the bounds that the ports show.
    * - DELAY
      - As in the section Delay line.
 
