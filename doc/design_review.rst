@@ -387,9 +387,13 @@ covering check is still to be added to the testbench.
        and the Q lane of a channel whose shadow bit is 0, are those of
        release 1.1 cycle for cycle. With both bits 0 every output is,
        apart from CTRL bits 6 and 7 read back.
-     - Release 1.1 equivalence: every existing run on release 1.2 with both
-       bits 0, its port trace compared cycle by cycle with the same run on
-       release 1.1, every output equal. One channel inverted (``test=workload``
-       with CH1_INV = 1): lanes 0 to 2 equal release 1.1's trace, lane 3 the
-       model with inversion, ``output_msps`` at least 550 and the latency 15
-       on every lane.
+     - Release 1.1 equivalence: every existing run passes on release 1.2
+       with both bits 0, the plain workload included. The port traces of 11
+       runs were compared once, cycle by cycle, with the same runs on release
+       1.1 and were equal (``test=apb`` differs only in CTRL bits 7:6 read
+       back); the bench has one design and writes no file, so this comparison
+       is not a bench check. One channel inverted: ``test=gating`` and
+       ``test=tones`` check the other channel's lanes and the I lane against
+       the model while one Q lane is inverted. ``+test=workload +invert=2``
+       runs the workload with channel 1 inverted, lane 3 against the model's
+       samples inverted and scrambled; it is not one of the twelve runs.

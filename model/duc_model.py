@@ -49,6 +49,7 @@ class ChannelConfig:
     poff: int = 0
     start_phase: int = 0
     delay: int = 0
+    invert: bool = False
 
 
 @dataclass
@@ -169,6 +170,14 @@ def delay_line(samples, delay):
     return np.concatenate([unwritten, np.asarray(samples, dtype=np.int64)])[: len(samples)]
 
 
+# Spectral inversion
+
+
+def invert(samples):
+    # Negate and clip, so that -32768 leaves as +32767
+    return saturate16(-np.asarray(samples, dtype=np.int64))
+
+
 # Lane words
 
 
@@ -207,6 +216,10 @@ def channel_datapath(in_i, in_q, channel, hb_taps):
     # Delay the interleaved sample streams
     delayed_i = delay_line(interleave(even_i, odd_i), channel.delay)
     delayed_q = delay_line(interleave(even_q, odd_q), channel.delay)
+
+    # Negate Q at the delay line's output
+    if channel.invert:
+        delayed_q = invert(delayed_q)
     return {
         "i_even": delayed_i[0::2],
         "i_odd": delayed_i[1::2],

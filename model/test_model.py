@@ -137,6 +137,41 @@ class DelayLineTest(unittest.TestCase):
                 self.assertEqual(np.flatnonzero(delayed).tolist(), [position])
 
 
+class InversionTest(unittest.TestCase):
+    def test_negation_and_clip(self):
+        samples = [-32768, -32767, -1, 0, 1, 12345, 32767]
+        expected = [32767, 32767, 1, 0, -1, -12345, -32767]
+        self.assertEqual([int(value) for value in model.invert(samples)], expected)
+
+    def test_q_alone_after_the_delay_line(self):
+        generator = random.Random(9)
+        in_i = [generator.randrange(-32768, 32768) for frame in range(200)]
+        in_q = [generator.randrange(-32768, 32768) for frame in range(200)]
+        plain = model.ChannelConfig(ftw=0x12345678, poff=0x0ABC, delay=5)
+        inverted = model.ChannelConfig(ftw=0x12345678, poff=0x0ABC, delay=5, invert=True)
+        reference = model.channel_datapath(in_i, in_q, plain, 15)
+        result = model.channel_datapath(in_i, in_q, inverted, 15)
+        for name in ("i_even", "i_odd"):
+            self.assertTrue(np.array_equal(result[name], reference[name]))
+        for name in ("q_even", "q_odd"):
+            self.assertTrue(np.array_equal(result[name], np.clip(-reference[name], -32768, 32767)))
+            self.assertTrue(np.array_equal(result[name][: 5 // 2], np.zeros(5 // 2)))
+
+    def test_full_scale_quarter_rate_sent_as_32767(self):
+        # Clip the even outputs to -32768 first, then negate them without wrapping
+        tone = [32767, 32767, -32767, -32767] * 16
+        channel = model.ChannelConfig(invert=True)
+        reference = model.channel_datapath([0] * len(tone), tone, model.ChannelConfig(), 15)
+        result = model.channel_datapath([0] * len(tone), tone, channel, 15)
+        clipped = reference["q_even"] == -32768
+        self.assertGreater(int(np.count_nonzero(clipped)), 0)
+        self.assertTrue(np.all(result["q_even"][clipped] == 32767))
+        self.assertEqual(int(result["q_even"].min()), -32767)
+
+    def test_default_off(self):
+        self.assertFalse(model.ChannelConfig().invert)
+
+
 class ScramblerTest(unittest.TestCase):
     def test_against_bit_serial(self):
         generator = random.Random(7)
