@@ -819,6 +819,88 @@ gives up to 0.045 ns less fast-corner hold slack than the platform's copy
 that the flow and sign-off read, over every endpoint within 0.08 ns of a
 miss on the routing of run 014 (run 019).
 
+Release 1.2 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.2 is made on release 1.1's final database, not by a new layout.
+Release 1.1's RTL, bench and flow stay as they are, so that ``make`` still
+builds its databases bit for bit. The RTL and bench change stands as patches
+in ``eco/``, which ``make eco-source`` applies to a copy of release 1.1's
+sources. The ECO stage then runs these steps:
+
+#. Synthesis of the changed RTL with release 1.1's settings. Synthesis maps
+   units again whose RTL did not change, so the ECO compares the two netlists
+   by function: each register's input cone is cut at registers and ports, and
+   a cone that differs in structure is proven equal or not by Yosys's
+   equivalence commands. Only the registers whose function changed, and the
+   new ones, are patched.
+#. The changed cones are copied from the new netlist into the database.
+   Every net that the database already holds with the same function is
+   reused, and the logic that nothing reads any more is swept.
+#. New registers are scan flops. Each is stitched after the nearest register
+   of its own clock in the chain, and clocked from the nearest leaf of its
+   clock that is not a trunk and has fewer than eight loads.
+#. The spare cell groups below are added.
+#. The new cells are placed by their connections and legalized with every
+   start cell locked. The fill is removed and placed again.
+#. Only the nets whose pins changed are routed. Every other net is held as a
+   FIXED net while the router runs, and the trunks are checked to be
+   unchanged, wire for wire.
+#. The ECO stage of the flow judges timing and repairs hold and setup, with
+   the same hold target and routing scope.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares serve a later metal-only fix. Each group holds the cells that a
+small fix needs, with its inputs tied low through a tie cell of its own and
+its outputs free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Per group
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 1
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 1
+   * - 2-input NAND
+     - ``sg13g2_nand2_1``
+     - 1
+   * - 2-input NOR
+     - ``sg13g2_nor2_1``
+     - 1
+   * - 2-input XOR
+     - ``sg13g2_xor2_1``
+     - 1
+   * - AOI21
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - 1
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - tie low
+     - ``sg13g2_tielo``
+     - 1
+
+The groups stand on a grid of 7 columns by 5 rows over the core, one group
+at the centre of each cell of the grid, which gives a pitch of 294.0 um by
+207.0 um. A group whose centre falls within 25 um of a memory moves to the
+memory's north edge. The 35 groups hold 315 logic cells, 1.0% of the 31,665
+logic cells of release 1.1, and 35 tie cells. The spare cells are named
+``spare_ROW_COLUMN_KIND``, and every one but the flop is kept from timing
+repair.
+
 Grade
 -----
 
