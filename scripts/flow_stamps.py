@@ -16,7 +16,7 @@ STAMPS = os.path.join(WORK, "stamps")
 
 # Stages in flow order, each with its own inputs and the prefixes of its results
 STAGES = [
-    ("synth", ["flow/config.mk", "flow/grade.tcl", "constraints/wrench_duc_func.sdc"], ["1_"]),
+    ("synth", ["flow/config.mk", "flow/grade.tcl", "constraints/wrench_duc_func.sdc"], ["1_", "clock_period.txt", "mem.json"]),
     ("floorplan", ["flow/floorplan.tcl", "flow/pins.tcl", "flow/pdn.tcl", "flow/scan.tcl",
                    "flow/density.tcl", "flow/tracks.tcl", "flow/fastroute.tcl"], ["2_"]),
     ("place", ["flow/scan_chains.tcl", "flow/scan_ports.tcl"], ["3_", "scan_chains.txt"]),
