@@ -202,11 +202,16 @@ logic cells, without buffers and ties, and are replaced by the first synthesis.
 
 Release 1.2 adds spectral inversion (Wrench-DUC interface specification,
 section Spectral inversion). CTRL grows to 8 bits in ``duc_apb_regs``, its
-held copy and a shadow bit per channel in ``duc_config_sync``, and the frame
-register of each Q lane in ``duc_tx_lane`` takes the delay line's samples
-negated and clipped while its channel's shadow bit is 1. The frame register
-already takes the delay line's outputs through two selects alone, so the
-negation adds no stage and the latency stays 15 cycles. The I lanes carry no
+held copy and a shadow bit per channel in ``duc_config_sync``, and each Q
+lane's ``duc_tx_lane`` (parameter ``INVERTIBLE``) negates and clips both
+samples of its frame register on their way to the scrambler while its
+channel's bit, delayed by one cycle in the top level, is 1. The delay keeps
+the ports' switch at the third cycle after the load, and the negation adds no
+stage, so the latency stays 15 cycles. The negation does not sit in front of
+the frame register, because that input has the least slack of the lane:
++0.96 ns at the slow corner on release 1.1's routing, against +4.2 ns at the
+scrambler's input, and the first ECO trial with the negation in front of the
+frame register missed setup by 1.793 ns (run 024). The I lanes carry no
 inversion logic. The change is made as a functional ECO on release 1.1's
 layout (section Release 1.2 ECO).
 

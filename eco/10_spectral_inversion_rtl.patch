@@ -1,6 +1,6 @@
 diff -ruN a/rtl/duc_apb_regs.sv b/rtl/duc_apb_regs.sv
---- a/rtl/duc_apb_regs.sv	2026-12-21 09:07:30.004483648 +0000
-+++ b/rtl/duc_apb_regs.sv	2026-12-21 09:07:33.079056925 +0000
+--- a/rtl/duc_apb_regs.sv
++++ b/rtl/duc_apb_regs.sv
 @@ -23,7 +23,7 @@
    output logic        irq,
  
@@ -29,8 +29,8 @@ diff -ruN a/rtl/duc_apb_regs.sv b/rtl/duc_apb_regs.sv
        if (write_link_cfg && pstrb[0]) begin
          k_minus_1 <= (pwdata[4:0] < K_MINUS_1_MIN) ? K_MINUS_1_MIN : pwdata[4:0];
 diff -ruN a/rtl/duc_config_sync.sv b/rtl/duc_config_sync.sv
---- a/rtl/duc_config_sync.sv	2026-12-21 09:07:30.004615605 +0000
-+++ b/rtl/duc_config_sync.sv	2026-12-21 09:07:33.083633927 +0000
+--- a/rtl/duc_config_sync.sv
++++ b/rtl/duc_config_sync.sv
 @@ -9,7 +9,7 @@
    input  logic        apb_rst_n,
    input  logic        update_request,
@@ -74,8 +74,8 @@ diff -ruN a/rtl/duc_config_sync.sv b/rtl/duc_config_sync.sv
          rx_enable <= held_ctrl[4];
          scr_enable <= held_ctrl[5];
 diff -ruN a/rtl/duc_pkg.sv b/rtl/duc_pkg.sv
---- a/rtl/duc_pkg.sv	2026-12-21 09:07:30.004953869 +0000
-+++ b/rtl/duc_pkg.sv	2026-12-21 09:07:33.073876354 +0000
+--- a/rtl/duc_pkg.sv
++++ b/rtl/duc_pkg.sv
 @@ -92,7 +92,7 @@
  
    // Register file
@@ -85,9 +85,74 @@ diff -ruN a/rtl/duc_pkg.sv b/rtl/duc_pkg.sv
  
    // Cycles from the delay-line input to its output at a setting of 0
    localparam int DELAY_LATENCY = 4;
+diff -ruN a/rtl/duc_tx_lane.sv b/rtl/duc_tx_lane.sv
+--- a/rtl/duc_tx_lane.sv
++++ b/rtl/duc_tx_lane.sv
+@@ -2,9 +2,12 @@
+ 
+ module duc_tx_lane
+   import duc_pkg::*;
+-(
++#(
++  parameter bit INVERTIBLE = 1'b0
++) (
+   input  logic                           clk,
+   input  logic                           rst_n,
++  input  logic                           invert,
+   input  logic signed [SAMPLE_WIDTH-1:0] sample_even,
+   input  logic signed [SAMPLE_WIDTH-1:0] sample_odd,
+   input  logic                           scr_enable,
+@@ -18,8 +21,11 @@
+ );
+ 
+   localparam int HISTORY_WIDTH = 15;
++  localparam logic signed [SAMPLE_WIDTH-1:0] SAMPLE_MIN = {1'b1, {(SAMPLE_WIDTH - 1){1'b0}}};
++  localparam logic signed [SAMPLE_WIDTH-1:0] SAMPLE_MAX = ~SAMPLE_MIN;
+ 
+   logic [LANE_WIDTH-1:0]    frame_word;
++  logic [LANE_WIDTH-1:0]    frame_sent;
+   logic [LANE_WIDTH-1:0]    scrambled_next;
+   logic [HISTORY_WIDTH-1:0] history_next;
+   logic [HISTORY_WIDTH-1:0] history;
+@@ -62,15 +68,33 @@
+     end
+   end
+ 
++  // Negate both samples of an inverted lane
++  // A sample of -32768 is sent as +32767, since its negation does not fit in
++  // 16 bits.
++  if (INVERTIBLE) begin : g_invert
++    logic signed [SAMPLE_WIDTH-1:0] even_sample;
++    logic signed [SAMPLE_WIDTH-1:0] odd_sample;
++    logic signed [SAMPLE_WIDTH-1:0] even_sent;
++    logic signed [SAMPLE_WIDTH-1:0] odd_sent;
++
++    assign even_sample = {frame_word[7:0], frame_word[15:8]};
++    assign odd_sample = {frame_word[23:16], frame_word[31:24]};
++    assign even_sent = !invert ? even_sample : (even_sample == SAMPLE_MIN) ? SAMPLE_MAX : -even_sample;
++    assign odd_sent = !invert ? odd_sample : (odd_sample == SAMPLE_MIN) ? SAMPLE_MAX : -odd_sample;
++    assign frame_sent = {odd_sent[7:0], odd_sent[15:8], even_sent[7:0], even_sent[15:8]};
++  end else begin : g_plain
++    assign frame_sent = frame_word;
++  end
++
+   // Scramble and keep the history of data frames only
+-  assign {history_next, scrambled_next} = scramble(frame_word, history);
++  assign {history_next, scrambled_next} = scramble(frame_sent, history);
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       scrambled <= '0;
+       history <= '0;
+     end else begin
+-      scrambled <= scr_enable ? scrambled_next : frame_word;
++      scrambled <= scr_enable ? scrambled_next : frame_sent;
+       history <= scramble_active ? history_next : '0;
+     end
+   end
 diff -ruN a/rtl/wrench_duc.sv b/rtl/wrench_duc.sv
---- a/rtl/wrench_duc.sv	2026-12-21 09:07:30.005460848 +0000
-+++ b/rtl/wrench_duc.sv	2026-12-21 09:07:57.541015843 +0000
+--- a/rtl/wrench_duc.sv
++++ b/rtl/wrench_duc.sv
 @@ -86,7 +86,7 @@
    );
  
@@ -113,52 +178,65 @@ diff -ruN a/rtl/wrench_duc.sv b/rtl/wrench_duc.sv
      .link_enable      (link_enable),
      .rx_enable        (rx_enable),
      .scr_enable       (scr_enable),
-@@ -623,6 +625,26 @@
+@@ -623,6 +625,21 @@
      .read_data  (dly1_odd_read_data)
    );
  
-+  // Negate the Q samples of an inverted channel
-+  // The Q lanes' frame registers take the negation directly, so it adds no stage. A sample of -32768 is sent as
-+  // +32767, because its negation does not fit in 16 bits.
-+  localparam logic signed [SAMPLE_WIDTH-1:0] SAMPLE_MIN = {1'b1, {(SAMPLE_WIDTH - 1){1'b0}}};
-+  localparam logic signed [SAMPLE_WIDTH-1:0] SAMPLE_MAX = ~SAMPLE_MIN;
++  // Delay each inversion bit by one cycle
++  // The Q lanes negate their samples between the frame register and the
++  // scrambler, one stage after the frame register, so the bit follows one
++  // cycle later as well. The frame register's input has too little slack
++  // for the negation.
++  logic [1:0] lane_invert;
 +
-+  function automatic logic signed [SAMPLE_WIDTH-1:0] negate(input logic signed [SAMPLE_WIDTH-1:0] sample);
-+    return (sample == SAMPLE_MIN) ? SAMPLE_MAX : -sample;
-+  endfunction
-+
-+  logic signed [SAMPLE_WIDTH-1:0] sent0_q_even;
-+  logic signed [SAMPLE_WIDTH-1:0] sent0_q_odd;
-+  logic signed [SAMPLE_WIDTH-1:0] sent1_q_even;
-+  logic signed [SAMPLE_WIDTH-1:0] sent1_q_odd;
-+
-+  assign sent0_q_even = ch_invert[0] ? negate(delayed0_q_even) : delayed0_q_even;
-+  assign sent0_q_odd = ch_invert[0] ? negate(delayed0_q_odd) : delayed0_q_odd;
-+  assign sent1_q_even = ch_invert[1] ? negate(delayed1_q_even) : delayed1_q_even;
-+  assign sent1_q_odd = ch_invert[1] ? negate(delayed1_q_odd) : delayed1_q_odd;
++  always_ff @(posedge core_clk or negedge core_reset_n) begin
++    if (!core_reset_n) begin
++      lane_invert <= '0;
++    end else begin
++      lane_invert <= ch_invert;
++    end
++  end
 +
    // Transmit link 0, lanes 0 and 1 to DAC 0
    logic                       link0_clock_enable;
    logic                       link0_clk;
-@@ -678,8 +700,8 @@
-   duc_tx_lane u_tx_lane1 (
+@@ -663,6 +680,7 @@
+   duc_tx_lane u_tx_lane0 (
      .clk             (link0_clk),
      .rst_n           (core_reset_n),
--    .sample_even     (delayed0_q_even),
--    .sample_odd      (delayed0_q_odd),
-+    .sample_even     (sent0_q_even),
-+    .sample_odd      (sent0_q_odd),
++    .invert          (1'b0),
+     .sample_even     (delayed0_i_even),
+     .sample_odd      (delayed0_i_odd),
      .scr_enable      (scr_enable),
-     .scramble_active (link0_scramble_active),
-     .frame_data      (link0_frame_data),
-@@ -745,8 +767,8 @@
-   duc_tx_lane u_tx_lane3 (
+@@ -675,9 +693,10 @@
+     .charisk         (tx_lane0_charisk)
+   );
+ 
+-  duc_tx_lane u_tx_lane1 (
++  duc_tx_lane #(.INVERTIBLE(1'b1)) u_tx_lane1 (
+     .clk             (link0_clk),
+     .rst_n           (core_reset_n),
++    .invert          (lane_invert[0]),
+     .sample_even     (delayed0_q_even),
+     .sample_odd      (delayed0_q_odd),
+     .scr_enable      (scr_enable),
+@@ -730,6 +749,7 @@
+   duc_tx_lane u_tx_lane2 (
      .clk             (link1_clk),
      .rst_n           (core_reset_n),
--    .sample_even     (delayed1_q_even),
--    .sample_odd      (delayed1_q_odd),
-+    .sample_even     (sent1_q_even),
-+    .sample_odd      (sent1_q_odd),
++    .invert          (1'b0),
+     .sample_even     (delayed1_i_even),
+     .sample_odd      (delayed1_i_odd),
      .scr_enable      (scr_enable),
-     .scramble_active (link1_scramble_active),
-     .frame_data      (link1_frame_data),
+@@ -742,9 +762,10 @@
+     .charisk         (tx_lane2_charisk)
+   );
+ 
+-  duc_tx_lane u_tx_lane3 (
++  duc_tx_lane #(.INVERTIBLE(1'b1)) u_tx_lane3 (
+     .clk             (link1_clk),
+     .rst_n           (core_reset_n),
++    .invert          (lane_invert[1]),
+     .sample_even     (delayed1_q_even),
+     .sample_odd      (delayed1_q_odd),
+     .scr_enable      (scr_enable),
