@@ -19,6 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # and a stage whose inputs changed runs again with every later stage.
 STAMPS = FLOW_HOME=$(FLOW_HOME) FLOW_WORK=$(FLOW_WORK) FLOW_SETTINGS="$(FLOW_SETTINGS)" python3 scripts/flow_stamps.py
 
+.PHONY: eco-source eco-synth eco-layout eco-gds signoff-1.1 release-1.1-hashes
 .PHONY: ci synth floorplan place cts route trunk eco final gds signoff views reports view-timing check-floorplan check-floorplan-only check-flow cases check-cases cell-count picture fourstate scan-shift trunk-report clock-transitions derate-report
 
 synth:
@@ -87,11 +88,75 @@ gds: final
 	$(ORFS) gds
 	$(STAMPS) record final
 
+# Release 1.2: spectral inversion as a functional ECO on release 1.1's layout
+# The RTL and bench change of release 1.2 stands as patches in eco/, which are
+# applied to a copy of release 1.1's sources. The ECO starts from release
+# 1.1's final database, copies the cones that the new netlist changes, adds the
+# spare cells and routes only the nets whose pins changed.
+ECO_SOURCE = build/eco/src
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wrench_duc/r12
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/wrench_duc/r12
+ECO_ORFS = $(ORFS) FLOW_VARIANT=r12
+ECO_STAMP = python3 eco/stamps.py
+ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+ECO_SPARE_GRID = ECO_SPARE_COLUMNS=7 ECO_SPARE_ROWS=5
+
+eco-source:
+	python3 scripts/eco_source.py --output $(ECO_SOURCE)
+
+# Synthesize the changed RTL with the release's settings
+eco-synth: eco-source
+	$(ECO_STAMP) check eco-synth flow/config.mk flow/grade.tcl constraints/wrench_duc_func.sdc \
+	  $(ECO_SOURCE)/design.json $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))') || { \
+	  rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/wrench_duc/r12 $(ECO_REPORTS) && \
+	  $(ECO_ORFS) VERILOG_FILES="$$(python3 -c 'import json, os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" synth && \
+	  $(ECO_STAMP) record eco-synth flow/config.mk flow/grade.tcl constraints/wrench_duc_func.sdc \
+	    $(ECO_SOURCE)/design.json $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))'); }
+
+# Patch, judge and repair the release 1.1 layout
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt \
+	$(ECO_RESULTS)/1_2_yosys.v eco/functional_patch.py eco/patch.tcl eco/repair.tcl eco/route_scope.tcl eco/db_names.tcl \
+	flow/eco.tcl flow/eco_load.tcl flow/fix_wire.tcl flow/trunk_log.tcl
+eco-layout: gds eco-synth
+	$(ECO_STAMP) check eco-layout $(ECO_INPUTS) || { \
+	  rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_* && \
+	  yosys -q -p "read_liberty -lib $(ECO_LIBS); read_verilog $(FLOW_RESULTS)/1_2_yosys.v; hierarchy -top wrench_duc; write_json $(ECO_RESULTS)/eco_release.json" && \
+	  yosys -q -p "read_liberty -lib $(ECO_LIBS); read_verilog $(ECO_RESULTS)/1_2_yosys.v; hierarchy -top wrench_duc; write_json $(ECO_RESULTS)/eco_changed.json" && \
+	  ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_NAMES=$(ECO_RESULTS)/eco_start_nets.txt openroad -exit -no_splash eco/db_names.tcl && \
+	  python3 eco/functional_patch.py $(ECO_RESULTS)/eco_release.json $(ECO_RESULTS)/eco_changed.json \
+	    $(ECO_RESULTS)/eco_start_nets.txt $(ECO_RESULTS)/eco_patch.json \
+	    --liberty $(word 1,$(ECO_LIBS)) --work $(ECO_RESULTS) && \
+	  $(ECO_ORFS) ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.json \
+	    ECO_CHAINS=$(FLOW_RESULTS)/scan_chains.txt $(ECO_SPARE_GRID) \
+	    run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=5_eco_patch && \
+	  test -f $(ECO_RESULTS)/5_trunk.odb && \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  { test -f $(ECO_RESULTS)/5_4_eco.odb || \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair; } && \
+	  test -f $(ECO_RESULTS)/5_4_eco.odb && \
+	  cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb && \
+	  cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  $(ECO_ORFS) do-finish && \
+	  $(ECO_STAMP) record eco-layout $(ECO_INPUTS); }
+
+eco-gds: eco-layout
+	$(ECO_STAMP) check eco-gds $(ECO_RESULTS)/6_final.odb || { \
+	  $(ECO_ORFS) do-gds && \
+	  $(ECO_STAMP) record eco-gds $(ECO_RESULTS)/6_final.odb; }
+
+# Compare release 1.1's databases with those of its release run
+release-1.1-hashes:
+	cd $(FLOW_RESULTS) && sha256sum -c $(CURDIR)/runs/release_1_1.sha256
+
 # Sign off the routed layout
 # The configuration reads the flow's netlist, database and GDS, so the whole
 # flow runs first. The project's own scripts follow the command.
-signoff: gds
-	scripts/signoff_all.sh
+signoff: eco-gds
+	scripts/signoff_all.sh 1.2
+
+signoff-1.1: gds
+	scripts/signoff_all.sh 1.1
 
 # Write the hand-off views
 # The views take the database and extraction that the sign-off command read,

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--planned", type=int, default=PLANNED_CELLS)
     parser.add_argument("--tolerance", type=float, default=0.15,
                         help="allowed distance from the planned count, as a share")
+    parser.add_argument("--spares", help="spare cell list of a layout, one name and master a line")
     arguments = parser.parse_args()
 
     # Read the report
@@ -73,6 +74,22 @@ def main():
         total += unit["logic"]
         print(f"{name:<20} {unit['logic']:>12} {unit['flops']:>8} {unit['excluded']:>22}")
     print(f"{'total':<20} {total:>12}")
+
+    # List the spare cells apart
+    if arguments.spares:
+        spares = defaultdict(int)
+        with open(arguments.spares) as handle:
+            for line in handle:
+                if line.strip():
+                    spares[line.split()[1]] += 1
+        if not spares:
+            print(f"cell_count: FAIL no spare cells in {arguments.spares}")
+            return 1
+        print(f"{'spare master':<20} {'cells':>12}")
+        for name in sorted(spares):
+            print(f"{name:<20} {spares[name]:>12}")
+        print(f"cell_count: {sum(spares.values())} spare cells, not counted as logic cells "
+              f"({sum(spares.values()) / total:.2%} of the logic cells)")
 
     # Compare with the plan
     share = (total - arguments.planned) / arguments.planned

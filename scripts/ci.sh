@@ -45,7 +45,8 @@ check_floorplan() {
 }
 
 # Steps in report order
-steps=(model cases function fourstate flow flow-gate floorplan early scan-shift)
+steps=(model cases function fourstate eco-source function-r12 fourstate-r12 flow flow-gate floorplan early
+  scan-shift)
 
 # Check the function beside the flow
 # The flow takes 8 threads and this lane at most 6, so that CI stays within
@@ -56,6 +57,12 @@ steps=(model cases function fourstate flow flow-gate floorplan early scan-shift)
   step function signoff run signoff/wrench_duc.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci-function
   step fourstate python3 scripts/fourstate.py
+
+  # Check release 1.2's sources, which eco/ patches from release 1.1's
+  step eco-source make --no-print-directory eco-source
+  step function-r12 signoff run signoff/wrench_duc_r12.toml --only lock,design,bench,coverage,mutants -j 6 \
+    --out build/signoff/ci-function-r12
+  step fourstate-r12 python3 scripts/fourstate.py --design build/eco/src/design.json --work build/fourstate_r12
 ) &
 lanes+=("$!")
 

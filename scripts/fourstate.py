@@ -16,12 +16,14 @@ def main():
     parser = argparse.ArgumentParser(description="Icarus run in which no output may be unknown after reset")
     parser.add_argument("--source", default=PROJECT,
                         help="tree that holds the RTL files named in design.json (default: this checkout)")
+    parser.add_argument("--design", default=os.path.join(PROJECT, "design.json"),
+                        help="design description that names the RTL files")
     parser.add_argument("--work", default=os.path.join(PROJECT, "build", "fourstate"),
                         help="folder for the compiled model and the logs")
     args = parser.parse_args()
 
     # Collect the RTL, the kit's SRAM model and the clock gate cell
-    with open(os.path.join(PROJECT, "design.json")) as handle:
+    with open(args.design) as handle:
         design = json.load(handle)
     rtl = [os.path.join(os.path.abspath(args.source), name) for name in design["files"]]
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")

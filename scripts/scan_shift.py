@@ -41,7 +41,8 @@ def main():
     # Write the netlist without supply pins
     netlist = args.netlist
     if netlist is None:
-        netlist = os.path.join(work, "wrench_duc_place.v")
+        stem = os.path.splitext(os.path.basename(args.odb))[0]
+        netlist = os.path.join(work, f"wrench_duc_{stem}.v")
         script = os.path.join(work, "write_netlist.tcl")
         with open(script, "w") as handle:
             handle.write(f"read_db {args.odb}\nwrite_verilog {netlist}\n")
@@ -64,9 +65,13 @@ def main():
           + " ".join(str(lengths[chain]) for chain in range(CHAINS)), flush=True)
 
     # Check that every scan flop of the netlist is in a chain
+    # Spare flops (spare_*) sit outside the chains with their inputs tied
     with open(netlist) as handle:
-        scan_flops = len(re.findall(r"\.SCD\(", handle.read()))
-    print(f"scan_shift: {scan_flops} scan flops in the netlist, {sum(lengths.values())} in the chains", flush=True)
+        text = handle.read()
+    spare_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s+\\?spare_\w+", text, re.MULTILINE))
+    scan_flops = len(re.findall(r"\.SCD\(", text)) - spare_flops
+    print(f"scan_shift: {scan_flops} scan flops in the netlist, {sum(lengths.values())} in the chains, "
+          f"{spare_flops} spare flops apart", flush=True)
     if scan_flops != sum(lengths.values()):
         return fail("the netlist and the chain list disagree on the number of scan flops")
 

@@ -3,8 +3,8 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-results=${REPORT_RESULTS:-build/flow/results/ihp-sg13g2/wrench_duc/base}
-signoff=${REPORT_SIGNOFF:-build/signoff/wrench_duc}
+results=${REPORT_RESULTS:-build/flow/results/ihp-sg13g2/wrench_duc/r12}
+signoff=${REPORT_SIGNOFF:-build/signoff/wrench_duc-r12}
 reports=build/reports
 corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 failures=()
@@ -30,7 +30,7 @@ match_signoff() {
   test -f $signoff/report.json || { echo "write_reports: $signoff/report.json is missing"; return 1; }
   local recorded actual
   recorded=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
-    $signoff/report.json build/flow/results/ihp-sg13g2/wrench_duc/base/6_final.odb) || return 1
+    $signoff/report.json "$file") || return 1
   actual=$(sha256sum "$file" | cut -d' ' -f1)
   if [ "$recorded" != "$actual" ]; then
     echo "write_reports: $file is not the database that the sign-off run in $signoff read"
