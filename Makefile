@@ -146,8 +146,11 @@ eco-gds: eco-layout
 	  $(ECO_STAMP) record eco-gds $(ECO_RESULTS)/6_final.odb; }
 
 # Compare release 1.1's databases with those of its release run
+# The GDS is left out: KLayout writes the time of writing into its library
+# and structure headers, so no two streams of one database have the same
+# hash. It is streamed from 6_final.odb, which is compared.
 release-1.1-hashes:
-	cd $(FLOW_RESULTS) && sha256sum -c $(CURDIR)/runs/release_1_1.sha256
+	cd $(FLOW_RESULTS) && grep -v ' 6_final\.gds$$' $(CURDIR)/runs/release_1_1.sha256 | sha256sum -c -
 
 # Sign off the routed layout
 # The configuration reads the flow's netlist, database and GDS, so the whole

@@ -839,9 +839,19 @@ sources. The ECO stage then runs these steps:
    a cone that differs in structure is proven equal or not by Yosys's
    equivalence commands. Only the registers whose function changed, and the
    new ones, are patched.
-#. The changed cones are copied from the new netlist into the database.
-   Every net that the database already holds with the same function is
-   reused, and the logic that nothing reads any more is swept.
+#. Where a changed cone is the release's own cone with some register outputs
+   replaced by new nets, the release's cone stays: the new nets are paired
+   with the unit's registers of the same bit, each changed input is proven
+   equal to the release's cone fed from the new nets' cones, and the loads
+   of those registers that the release had move onto the new nets. The scan
+   input of the next flop in the chain stays on the register. Release 1.2's
+   patch has no such input: synthesis names no net between the Q lanes'
+   negation and scrambler, and a net kept there by attribute let synthesis
+   map the negation to the whole clock period on its own, which missed
+   setup by 0.813 ns (run 024).
+#. The other changed cones are copied from the new netlist into the
+   database. Every net that the database already holds with the same
+   function is reused, and the logic that nothing reads any more is swept.
 #. New registers are scan flops. Each is stitched after the nearest register
    of its own clock in the chain, and clocked from the nearest leaf of its
    clock that is not a trunk and has fewer than eight loads.

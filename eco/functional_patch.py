@@ -183,8 +183,52 @@ def cone_cells(netlist, nets):
     return cells
 
 
+def cone_registers(netlist, net):
+    """Registers in the fan-in cone of a net"""
+    registers = set()
+    for cell in cone_cells(netlist, [net]):
+        cell_type, pins, directions = netlist.cells[cell]
+        for pin, input_net in pins.items():
+            if directions[pin] != "input" or isinstance(input_net, str):
+                continue
+            driver = netlist.drivers.get(input_net)
+            if driver and driver[0] != "PORT" and sequential(netlist.cells[driver[0]][0]):
+                registers.add(driver[0])
+    driver = netlist.drivers.get(net)
+    if driver and driver[0] != "PORT" and sequential(netlist.cells[driver[0]][0]):
+        registers.add(driver[0])
+    return registers
+
+
+def endpoints_reached(netlist, net):
+    """Register and macro input pins that a net reaches through combinational cells"""
+    loads = {}
+    for cell, (cell_type, pins, directions) in netlist.cells.items():
+        for pin, load_net in pins.items():
+            if directions[pin] == "input":
+                loads.setdefault(load_net, []).append((cell, pin))
+    reached = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for cell, pin in loads.get(current, []):
+            cell_type, pins, directions = netlist.cells[cell]
+            if sequential(cell_type):
+                reached.add((cell, pin))
+                continue
+            stack += [out for out_pin, out in pins.items() if directions[out_pin] == "output"]
+    for name, port_net in netlist.outputs.items():
+        if port_net in seen:
+            reached.add(("PORT", name))
+    return reached
+
+
 def write_cut_design(handle, module, netlist, outputs, input_name):
-    """A combinational copy of some cones, each register cut into an input"""
+    """A combinational copy of some cones, each register made an input"""
     inputs = {}
     body = []
     local = {}
@@ -217,7 +261,8 @@ def prove_outputs(old, new, pairs, liberty, work):
     import subprocess
 
     def old_input(driver):
-        return driver[1] if driver[0] == "PORT" else f"{driver[0]}/{driver[1]}"
+        name = driver[1] if driver[0] == "PORT" else f"{driver[0]}/{driver[1]}"
+        return pairs.get("gold_rename", {}).get(name, name)
 
     def new_input(driver):
         if driver[0] == "PORT":
@@ -233,8 +278,16 @@ def prove_outputs(old, new, pairs, liberty, work):
                                                             [(name, pair[2]) for name, pair in zip(names, outputs)],
                                                             new_input)
 
+    # A substituted input of the release's cones is driven by the changed
+    # netlist's cone of its new net, so that both sides read the same registers
+    substitutes = pairs.get("substitutes", {})
+    sub_names = {name: f"sub_o{index}" for index, name in enumerate(sorted(substitutes))}
+    sub_inputs, sub_body, sub_assigns = write_cut_design(None, "sub", new,
+                                                         [(sub_names[name], substitutes[name])
+                                                          for name in sorted(substitutes)], new_input)
+
     # Give both designs the same input ports
-    ports = sorted(set(gold_inputs) | set(gate_inputs))
+    ports = sorted((set(gold_inputs) - set(substitutes)) | set(sub_inputs) | set(gate_inputs))
     port_names = {name: f"in{index}" for index, name in enumerate(ports)}
     path = os.path.join(work, "eco_proof.v")
     with open(path, "w") as handle:
@@ -242,12 +295,22 @@ def prove_outputs(old, new, pairs, liberty, work):
                                               ("gate", gate_inputs, gate_body, gate_assigns)):
             handle.write(f"module {module} (" + ", ".join(
                 [f"input {port_names[name]}" for name in ports] + [f"output {name}" for name in names]) + ");\n")
+            prefixes = [f"{module}_n"]
+            if module == "gold" and substitutes:
+                prefixes.append("sub_n")
+                for name, wire_name in sub_inputs.items():
+                    handle.write(f"  wire {wire_name} = {port_names[name]};\n")
+                for wire_name in sub_names.values():
+                    handle.write(f"  wire {wire_name};\n")
+                body = sub_body + body
+                assigns = sub_assigns + assigns
             for name, wire_name in inputs.items():
-                handle.write(f"  wire {wire_name} = {port_names[name]};\n")
+                source = sub_names[name] if name in sub_names else port_names[name]
+                handle.write(f"  wire {wire_name} = {source};\n")
             wires = set()
             for line in body + assigns:
                 for token in line.replace("(", " ").replace(")", " ").replace(",", " ").replace(";", " ").split():
-                    if token.startswith(f"{module}_n"):
+                    if token.startswith(tuple(prefixes)):
                         wires.add(token)
             for wire_name in sorted(wires):
                 handle.write(f"  wire {wire_name};\n")
@@ -368,6 +431,71 @@ def main():
     if any(key[0] not in old.cells for key in changed if key[0] != "PORT"):
         sys.exit("functional_patch: a changed endpoint of a register that the release lacks")
 
+    # Feed the release's cones from the changed netlist's new nets
+    # A changed input cone can be the release's own cone with some register
+    # outputs replaced by new nets, as when a unit inserts logic between a
+    # register and the logic that reads it. A new named net of a unit is
+    # paired with the unit's register of the same bit index in its fan-in,
+    # and each changed input of the unit is proven equal to the release's
+    # cone with those outputs replaced. Such an input keeps the release's
+    # cone, and the register's loads move onto the new net in the database.
+    transfers = {}
+    old_names = {name for net in old.names for name in old.preferred_names(net)}
+    units = sorted({cell.split("/")[0] for cell, pin in changed if cell != "PORT" and "/" in cell})
+    for unit in units:
+        groups = {}
+        for net, entries in new.names.items():
+            for depth, name in entries:
+                if not name.startswith(unit + "/") or name in old_names or "\\[" not in name:
+                    continue
+                base, index = name.rsplit("\\[", 1)
+                index = index.rstrip("]\\")
+                matches = [cell for cell in cone_registers(new, net)
+                           if cell.startswith(unit + "/") and cell in old.cells and f"\\[{index}\\]" in cell]
+                if len(matches) == 1 and new.drivers.get(net) and new.drivers[net][0] != "PORT":
+                    groups.setdefault(base, {})[net] = matches[0]
+                break
+        targets = [key for key in changed if key[0].startswith(unit + "/")]
+        pairs_of_unit = {}
+        proven = set()
+        count = 0
+        for base, candidates in sorted(groups.items()):
+            if len(set(candidates.values())) != len(candidates):
+                continue
+            rename = {f"{cell}/Q": f"substitute/{new.preferred_names(net)[0]}" for net, cell in candidates.items()}
+            substitutes = {f"substitute/{new.preferred_names(net)[0]}": net for net in candidates}
+            outputs = [(key, old_endpoints[key], new_endpoints[key]) for key in targets]
+            unproven, count = prove_outputs(old, new, {"outputs": outputs, "register_map": register_map,
+                                                       "gold_rename": rename, "substitutes": substitutes},
+                                            arguments.liberty, arguments.work)
+            proven = {key for index, (key, old_net, new_net) in enumerate(outputs) if index not in unproven}
+            if proven:
+                pairs_of_unit = candidates
+                print(f"functional_patch: {unit}: the new nets {base.split('/')[-1]} replace "
+                      f"{len(candidates)} register outputs in {len(proven)} of {count} changed inputs")
+                break
+        if not pairs_of_unit:
+            continue
+
+        # Keep the release's cones only where every load of the paired registers leads to a proven input
+        reached = set()
+        for net, cell in pairs_of_unit.items():
+            reached |= endpoints_reached(old, old.cells[cell][1]["Q"])
+        reached = {key for key in reached if key[1] not in ("SCD", "SCE")}
+        if proven and reached <= proven:
+            for net, cell in pairs_of_unit.items():
+                transfers[cell] = net
+            changed = [key for key in changed if key not in proven]
+            print(f"functional_patch: {unit}: {len(proven)} of {count} changed inputs keep the release's cone, "
+                  f"fed from {len(pairs_of_unit)} new nets")
+        else:
+            print(f"functional_patch: {unit}: no substitution, {len(proven)} of {count} proven, "
+                  f"{len(reached - proven)} other inputs reached")
+            for key in sorted(set(targets) - proven):
+                print(f"functional_patch:   not proven {key[0]} {key[1]}")
+            for key in sorted(reached - proven):
+                print(f"functional_patch:   reached {key[0]} {key[1]}")
+
     # Reuse the named nets of the changed cones that are proven equal
     # Synthesis maps a unit again when another unit changes, so a net can
     # keep its function and name under another structure.
@@ -452,6 +580,9 @@ def main():
                 nets[net] = {"new": f"{cell}/{pin}"}
                 entry["pins"][pin] = nets[net]
         registers.append(entry)
+    transfer_list = []
+    for cell, net in sorted(transfers.items()):
+        transfer_list.append({"cell": cell, "terminal": "Q", "to": resolve(net)})
     reconnect = []
     for cell, pin in changed:
         reconnect.append({"cell": register_map.get(cell, cell), "pin": pin, "to": resolve(new_endpoints[(cell, pin)])})
@@ -462,6 +593,7 @@ def main():
         "removed_registers": removed_registers,
         "cells": [{"name": name, **entry} for name, entry in sorted(cells.items())],
         "reconnect": reconnect,
+        "transfers": transfer_list,
         "ties": sorted(ties),
     }
     with open(arguments.output, "w") as handle:

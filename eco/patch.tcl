@@ -142,6 +142,51 @@ foreach entry [dict get $patch cells] {
 }
 note "[llength $patch_cells] cells copied from the changed netlist, [llength $tie_cells] tie cells"
 
+# Feed the release's cones from the new nets
+# Each load of a paired register's output that the release had moves onto
+# the new net, so that the laid-out cone stays as it is. The scan input of
+# the next flop of the chain and antenna diodes stay on the register's
+# output; a buffer between the register and a scan input stops the patch,
+# since moving it would put the new net into the chain.
+proc feeds_scan {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SCD"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set transferred 0
+foreach entry [dict get $patch transfers] {
+  set inst [find_inst [dict get $entry cell]]
+  set source_net [[$inst findITerm [dict get $entry terminal]] getNet]
+  if {$source_net eq "NULL"} {
+    error "eco_patch: [dict get $entry cell] drives no net"
+  }
+  set target_net [patch_net [dict get $entry to]]
+  foreach iterm [$source_net getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $start_cells [$load getName]]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SCD" || [string match sg13g2_antenna* [[$load getMaster] getName]]} {
+      continue
+    }
+    if {[feeds_scan $load]} {
+      error "eco_patch: [$load getName] feeds a scan input from [dict get $entry cell]"
+    }
+    $iterm disconnect
+    $iterm connect $target_net
+    incr transferred
+  }
+}
+note "[llength [dict get $patch transfers]] register outputs feed their loads through new nets: $transferred pins moved"
+
 # Move each changed input onto its new cone
 set old_nets {}
 foreach entry [dict get $patch reconnect] {
@@ -179,6 +224,7 @@ proc has_loads {net} {
 }
 set swept 0
 set swept_masters {}
+set swept_names {}
 set queue $old_nets
 while {[llength $queue] > 0} {
   set queue [lassign $queue net]
@@ -210,6 +256,7 @@ while {[llength $queue] > 0} {
     }
   }
   dict incr swept_masters [[$driver getMaster] getName]
+  lappend swept_names [$driver getName]
   odb::dbInst_destroy $driver
   incr swept
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -443,6 +490,7 @@ while {[llength $queue] > 0} {
     }
   }
   dict incr swept_masters [[$driver getMaster] getName]
+  lappend swept_names [$driver getName]
   odb::dbInst_destroy $driver
   incr swept
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -450,6 +498,12 @@ while {[llength $queue] > 0} {
   }
   lappend queue {*}$inputs
 }
+note "[llength $swept_names] cells swept in all, listed in swept_cells.txt"
+set handle [open $::env(RESULTS_DIR)/swept_cells.txt w]
+foreach name [lsort $swept_names] {
+  puts $handle $name
+}
+close $handle
 
 # Place the spare cell groups
 # Each group holds the cells that a small metal-only fix needs, inputs tied

@@ -53,6 +53,10 @@ echo "signoff_all: release $release, $config"
 check signoff signoff run "$config" -j 8 ${SIGNOFF_ARGS:-}
 
 # Run the project's own scripts on the layout
+# Release 1.2's configuration must name every cell that the ECO swept
+if [ "$release" = 1.2 ]; then
+  check frozen_except python3 scripts/frozen_except.py "$results/swept_cells.txt" "$config" --check
+fi
 check cell_count python3 scripts/cell_count.py "$reports/synth_stat.txt" "${spares[@]}"
 check floorplan env CHECK_ODB=$floorplan openroad -exit -no_splash -threads 4 scripts/check_floorplan.tcl
 check derates env REPORT_ODB=$results/6_final.odb openroad -exit -no_splash -threads 4 scripts/derate_report.tcl
