@@ -256,7 +256,30 @@ def write_cut_design(handle, module, netlist, outputs, input_name):
 
 
 def prove_outputs(old, new, pairs, liberty, work):
-    """Names of the output pairs that a combinational proof does not show equal"""
+    """Indices of the output pairs that a combinational proof does not show equal
+
+    equiv_make merges each output's $equiv cell into the logic that reads the
+    output's net, and equiv_simple proves each cell with the others as cut
+    points, so a cell reads as proven only on the condition that the cells
+    in its cones hold. One unequal output can thus make another read as
+    proven (a release net of the scrambler was taken for a new one so). The
+    proof therefore runs again on the outputs that it proved, until it proves
+    every one of them: each is then proven on conditions that are proven in
+    turn, since the cones hold no loop.
+    """
+    outputs = pairs["outputs"]
+    active = list(range(len(outputs)))
+    while active:
+        subset = dict(pairs, outputs=[outputs[index] for index in active])
+        unproven, count = prove_once(old, new, subset, liberty, work)
+        if not unproven:
+            break
+        active = [index for position, index in enumerate(active) if position not in unproven]
+    return set(range(len(outputs))) - set(active), len(outputs)
+
+
+def prove_once(old, new, pairs, liberty, work):
+    """Indices of the output pairs that one run of equiv_simple leaves unproven"""
     import os
     import subprocess
 

@@ -74,9 +74,51 @@ proc find_master {name} {
 # Make the nets that the patch adds
 set new_nets {}
 set net_count 0
+# The net on the core side of a port's buffer
+# The synthesized netlist reads an input port and drives an output port
+# directly; in the database each has a buffer, and new logic must sit behind
+# it, as sign-off's port buffer check wants.
+proc core_side {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+          lappend buffers [$iterm getInst]
+        }
+      }
+      if {[llength $buffers] != 1} {
+        error "eco_patch: the input port [$bterm getName] has [llength $buffers] buffers"
+      }
+      foreach iterm [[lindex $buffers 0] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+            error "eco_patch: the output port [$bterm getName] has no buffer"
+          }
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              return [$input getNet]
+            }
+          }
+        }
+      }
+      error "eco_patch: no driver on the output port [$bterm getName]"
+    }
+  }
+  return $net
+}
+
 proc patch_net {reference} {
   if {[dict exists $reference net]} {
-    return [find_net [dict get $reference net]]
+    return [core_side [find_net [dict get $reference net]]]
   }
   if {[dict exists $reference pin]} {
     set iterm [[find_inst [dict get $reference pin]] findITerm [dict get $reference terminal]]
@@ -90,7 +132,7 @@ proc patch_net {reference} {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       error "eco_patch: no net on the port [dict get $reference port]"
     }
-    return [$bterm getNet]
+    return [core_side [$bterm getNet]]
   }
   if {[dict exists $reference tie]} {
     incr ::tie_count
@@ -209,6 +251,66 @@ foreach name [dict get $patch removed_registers] {
   odb::dbInst_destroy $inst
 }
 note "[llength [dict get $patch reconnect]] pins moved to new cones, [llength [dict get $patch removed_registers]] registers removed"
+
+# Keep every net that the patch loads within the fanout limit of 8
+# The synthesized netlist has no buffers; the flow's repair adds them. Here
+# the loads that a net over the limit gained move to buffers of their own,
+# eight at most each, before the release's loads, until the driver has eight.
+set fanout_count 0
+proc signal_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads [signal_loads $net]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  # A load is new if the net did not have it at the start
+  set start_list {}
+  if {[dict exists $start_pins [$net getName]]} {
+    set start_list [dict get $start_pins [$net getName]]
+  }
+  set new_loads {}
+  set old_loads {}
+  foreach iterm $loads {
+    if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $start_list} {
+      lappend old_loads $iterm
+    } else {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] == 0} {
+    continue
+  }
+  set queue [concat [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $new_loads] $old_loads]
+  set count [llength $loads]
+  while {$count > 8} {
+    set group [lrange $queue 0 7]
+    set queue [lrange $queue 8 end]
+    incr fanout_count
+    set buffer [odb::dbInst_create $block [find_master sg13g2_buf_2] eco_fanout_$fanout_count]
+    set buffer_net [odb::dbNet_create $block eco_fanout_net_$fanout_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    lappend patch_cells $buffer
+    set count [expr {$count - [llength $group] + 1}]
+  }
+}
+note "$fanout_count buffers keep the patched nets within a fanout of 8"
 
 # Sweep the logic that nothing reads any more
 proc has_loads {net} {

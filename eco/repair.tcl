@@ -41,9 +41,22 @@ global_route -start_incremental
 if {$slews > 0 || $loads > 0} {
   repair_design -slew_margin 0 -cap_margin 0 -verbose
 }
+# Only the ECO's own cells are sized: a resized release cell can move in
+# legalization, and [frozen] placement allows no release cell to move
 set setup_target 0.12
 if {$setup < 0.1} {
+  set held_cells {}
+  foreach inst [$eco_block getInsts] {
+    if {![string match eco* [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
+  }
+  note "[llength $held_cells] release cells held at their size"
   repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -skip_buffering -verbose
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
 }
 
 # Give every endpoint the hold target
