@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # and a stage whose inputs changed runs again with every later stage.
 STAMPS = FLOW_HOME=$(FLOW_HOME) FLOW_WORK=$(FLOW_WORK) FLOW_SETTINGS="$(FLOW_SETTINGS)" python3 scripts/flow_stamps.py
 
-.PHONY: eco-source eco-synth eco-layout eco-gds signoff-1.1 release-1.1-hashes
+.PHONY: eco-source eco-synth eco-layout eco-gds signoff-1.1 release-1.1-hashes spare-map picture-route picture-eco
 .PHONY: ci synth floorplan place cts route trunk eco final gds signoff views reports view-timing check-floorplan check-floorplan-only check-flow cases check-cases cell-count picture fourstate scan-shift trunk-report clock-transitions derate-report
 
 synth:
@@ -144,6 +144,26 @@ eco-gds: eco-layout
 	$(ECO_STAMP) check eco-gds $(ECO_RESULTS)/6_final.odb || { \
 	  $(ECO_ORFS) do-gds && \
 	  $(ECO_STAMP) record eco-gds $(ECO_RESULTS)/6_final.odb; }
+
+# Picture of release 1.2's final layout
+picture-route: eco-gds
+	echo "read_db $(ECO_RESULTS)/6_final.odb; write_def $(ECO_RESULTS)/6_final.def" > build/write_def_r12.tcl
+	openroad -exit -no_splash build/write_def_r12.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.def runs/layout_route.png 1200
+
+# Picture of the cells that the ECO added: copied cells and buffers red,
+# new registers black, spare cells blue, memories grey
+picture-eco: eco-gds
+	ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_BOXES=build/eco_boxes.txt \
+	  ECO_REGISTERS='lane_invert*,u_apb_regs/ctrl*6*,u_apb_regs/ctrl*7*,u_config_sync/held_ctrl*6*,u_config_sync/held_ctrl*7*,u_config_sync/ch_invert*' \
+	  openroad -exit -no_splash scripts/eco_picture.tcl
+	$(PYTHON_EXE) scripts/eco_picture.py build/eco_boxes.txt runs/025_eco_cells.png 1200
+
+# Map of the spare cell groups for the integration notes
+spare-map: eco-gds
+	SPARE_ODB=$(ECO_RESULTS)/6_final.odb SPARE_MAP=doc/spare_map.rst \
+	  SPARE_LABEL="release 1.2's final database (6_final.odb of flow variant r12)" \
+	  openroad -exit -no_splash -threads 2 scripts/spare_map.tcl
 
 # Compare release 1.1's databases with those of its release run
 # The GDS is left out: KLayout writes the time of writing into its library

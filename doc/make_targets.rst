@@ -30,10 +30,34 @@ hand-off. Flow results go to ``build/flow``, sign-off results to
    * - ``make final``, ``make gds``
      - the final stage and the GDS
    * - ``make signoff``
-     - the whole flow, the sign-off command and the project's scripts
+     - release 1.2: the whole flow, the ECO stage on release 1.1's final
+       database, the sign-off command on ``signoff/wrench_duc_r12.toml`` and
+       the project's scripts
+   * - ``make signoff-1.1``
+     - release 1.1: the whole flow, the sign-off command on
+       ``signoff/wrench_duc.toml`` and the project's scripts
+   * - ``make release-1.1-hashes``
+     - compares release 1.1's databases and netlists with the hashes of its
+       release run (``runs/release_1_1.sha256``), the GDS left out since its
+       headers carry the time of writing
+   * - ``make eco-source``
+     - release 1.2's sources in ``build/eco/src``: release 1.1's RTL, bench,
+       tests and model with the patches of ``eco/`` applied in name order
+   * - ``make eco-synth``
+     - synthesis of release 1.2's RTL with release 1.1's settings (flow
+       variant ``r12``)
+   * - ``make eco-layout``, ``make eco-gds``
+     - the ECO stage: functional diff, patch, spare cells, routing of the
+       changed nets, judgement and repair, final stage, and its GDS
+   * - ``make picture-route``, ``make picture-eco``
+     - pictures of release 1.2's final layout (``runs/layout_route.png``)
+       and of the cells that its ECO added (``runs/025_eco_cells.png``)
+   * - ``make spare-map``
+     - writes ``doc/spare_map.rst``, the map of the spare cell groups, from
+       release 1.2's final database (``scripts/spare_map.tcl``)
    * - ``make views``
-     - the hand-off views from the routed database and the sign-off
-       extraction
+     - the hand-off views of release 1.2 from its final database and the
+       sign-off extraction
    * - ``make reports``
      - the timing, port budget, IR drop and trunk reports
    * - ``make view-timing``
