@@ -64,6 +64,7 @@ set macros {}
 set cells {}
 set flops {}
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -74,7 +75,10 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend cells $inst
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+    # A spare group's scan flop is tied off and on no chain
+    lappend spare_flops $inst
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
     lappend scan_flops $inst
   } elseif {[$master isSequential] && [$inst findITerm GATE] eq "NULL"} {
     lappend flops $inst
@@ -247,6 +251,9 @@ set max_layer [dict get $settings MAX_ROUTING_LAYER]
 report_check "signal layers" [expr {[lsearch $layer_order $min_layer] >= 0 && [lsearch $layer_order $max_layer] == 4}] \
   "$min_layer to $max_layer in the flow settings"
 set high_wires 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set item [odb::dbWirePathShape]
 set top_supply 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -259,11 +266,15 @@ foreach net [$block getNets] {
     }
     continue
   }
+  # A routed database: walk the wire's segments (a placed one has none)
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [lsearch $layer_order [[$shape getTechLayer] getName]] > 4} {
-        incr high_wires
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        if {![[$item cget -shape] isVia] && [lsearch $layer_order [[$item cget -layer] getName]] > 4} {
+          incr high_wires
+        }
       }
     }
   }
@@ -307,7 +318,7 @@ proc clock_root {inst} {
   return ""
 }
 
-# Find the loads behind a net, through buffers
+# Find the loads behind a net, through buffers and hold delay cells
 # Each load is a pair, pin or port, with its object.
 proc loads_through_buffers {net} {
   set loads {}
@@ -319,7 +330,7 @@ proc loads_through_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]] || [string match "sg13g2_dlygate*" [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
       } else {
         lappend loads [list pin $iterm]
@@ -332,7 +343,7 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
-# Find the driver of a net, through buffers
+# Find the driver of a net, through buffers and hold delay cells
 # A port is given as port:NAME.
 proc source_through_buffers {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -345,7 +356,7 @@ proc source_through_buffers {net} {
         set source [$iterm getInst]
       }
     }
-    if {$source eq "NULL" || ![string match "sg13g2_buf_*" [[$source getMaster] getName]]} {
+    if {$source eq "NULL" || !([string match "sg13g2_buf_*" [[$source getMaster] getName]] || [string match "sg13g2_dlygate*" [[$source getMaster] getName]])} {
       return $source
     }
     set net [[$source findITerm A] getNet]
@@ -435,7 +446,7 @@ if {$stitched == 0} {
     set ok [expr {$length > 0 && $crossing == 0 && $broken == 0 && $end eq "scan_out\[$chain\], gated by test_mode"}]
     report_check "chain $chain" $ok "$length flops in $want, $crossing from another domain, $broken first stages left, ends at $end"
   }
-  report_check "flops on chains" [expr {$on_chain == [llength $scan_flops]}] "$on_chain of [llength $scan_flops]"
+  report_check "flops on chains" [expr {$on_chain == [llength $scan_flops]}] "$on_chain of [llength $scan_flops], and [llength $spare_flops] spare flops tied off"
 }
 
 # Report the result
