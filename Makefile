@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # and a stage whose inputs changed runs again with every later stage.
 STAMPS = FLOW_HOME=$(FLOW_HOME) FLOW_WORK=$(FLOW_WORK) FLOW_SETTINGS="$(FLOW_SETTINGS)" python3 scripts/flow_stamps.py
 
-.PHONY: eco-source eco-synth eco-layout eco-gds signoff-1.1 release-1.1-hashes spare-map picture-route picture-eco
+.PHONY: eco-source eco-synth eco-layout eco-gds signoff-1.1 release-1.1-hashes release-1.2-hashes spare-map picture-route picture-eco
 .PHONY: ci synth floorplan place cts route trunk eco final gds signoff views reports view-timing check-floorplan check-floorplan-only check-flow cases check-cases cell-count picture fourstate scan-shift trunk-report clock-transitions derate-report
 
 synth:
@@ -171,6 +171,13 @@ spare-map: eco-gds
 # hash. It is streamed from 6_final.odb, which is compared.
 release-1.1-hashes:
 	cd $(FLOW_RESULTS) && grep -v ' 6_final\.gds$$' $(CURDIR)/runs/release_1_1.sha256 | sha256sum -c -
+
+# Compare release 1.2's netlists and databases with those of its release run
+# The synthesized netlist carries its sources' paths, so a build/ that is a
+# link to another folder gives 1_2_yosys.v another hash; the GDS is left out
+# as for release 1.1.
+release-1.2-hashes:
+	cd $(ECO_RESULTS) && sha256sum -c $(CURDIR)/runs/release_1_2.sha256
 
 # Sign off the routed layout
 # The configuration reads the flow's netlist, database and GDS, so the whole

@@ -237,8 +237,11 @@ was checked against release 1.1. There the delay line's output enters the
 transmit lane unregistered and passes its frame, scrambler and port registers,
 three stages, as an enable passes the link's state and control registers and
 the port register. The sample values come from the reference model, and
-nothing else was run. Each finding is resolved in that section, and each
-covering check is still to be added to the testbench.
+nothing else was run. Each finding is resolved in that section. The covering
+tests were then added to the testbench (the release 1.2 bench patch in
+``eco/``); with release 1.1's RTL six of the twelve runs fail (sysref,
+resets, ilas, gating, tones and apb), and with release 1.2's RTL all twelve
+pass, in the release run 025 as in CI.
 
 .. list-table::
    :header-rows: 1

@@ -10,10 +10,13 @@ feed it, time it and bring it up. The behaviour at the ports is given in the
 Wrench-DUC interface specification, and the derivation of sizes and budgets in
 the Wrench-DUC specification and plan.
 
-The figures that depend on the layout (size, clock insertion delays, power,
-IR drop, margins) are measured on release 1.1, whose layout comes from run
-023, a clean ``make signoff`` of commit 0be5955. The views listed below were
-written from run 023.
+The block's current release is 1.2, release 1.1's layout with spectral
+inversion added by an ECO (section Release 1.2). The figures that depend on
+the layout are measured on release 1.2 in run 025, a clean ``make signoff``
+of commit b60f97f, where the text names run 025; the others are measured on
+release 1.1 in run 023 (commit 0be5955), whose ports, pins, outline, grid
+and clock trees release 1.2 keeps. The views listed below are written by
+``make views`` from release 1.2's final database.
 
 Pins and edges
 --------------
@@ -116,21 +119,22 @@ hold checks at the block need it from your wires.
      - Shortest insertion delay, rise / fall (ns)
      - Longest insertion delay, rise / fall (ns)
    * - ``core_clk``
-     - 2.031 / 2.008
-     - 2.380 / 2.469
+     - 2.032 / 2.008
+     - 2.381 / 2.470
    * - ``rx_clk``
      - 1.017 / 0.965
      - 1.204 / 1.260
    * - ``apb_pclk``
-     - 0.868 / 0.837
-     - 0.953 / 0.919
+     - 0.869 / 0.838
+     - 0.952 / 0.919
 
 The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-of the slow corner's Liberty view of release 1.1 (run 023), written from the
+of the slow corner's Liberty view of release 1.2 (run 025), written from the
 platform's cell Liberty that the flow and sign-off read. The Liberty view of
-each corner carries that corner's values: ``core_clk`` 1.285 to 1.639 ns at
-the typical corner and 0.873 to 1.154 ns at the fast corner
-(runs/023_release.rst).
+each corner carries that corner's values: ``core_clk`` 1.285 to 1.641 ns at
+the typical corner and 0.874 to 1.155 ns at the fast corner. Release 1.1's
+views (run 023) differ by at most 2 ps; the ECO hung its eight new flops on
+existing leaves of the trees.
 
 Power
 -----
@@ -168,10 +172,10 @@ IR-drop share
 
 The block's own static drop is within 3% of the supply on each rail, measured
 from the feed points to the cells and macros at the workload's power. The
-planned drop is under 2 mV. Run 023 (release 1.1) measured 2.34 mV (0.19%) on
-``VDD`` and 1.21 mV (0.10%) on ``VSS`` at 126.1 mW, the typical-corner power of
+planned drop is under 2 mV. Run 025 (release 1.2) measured 2.335 mV (0.19%) on
+``VDD`` and 1.205 mV (0.10%) on ``VSS`` at 126.5 mW, the typical-corner power of
 the testbench's workload run, fed at the 270 ``VDD`` and 280 ``VSS`` points
-above.
+above; run 023 (release 1.1) measured 2.34 and 1.21 mV at 126.1 mW.
 The drops of the levels add, so the drop of your grid from the pads to the
 feed points comes on top of the block's. Your own grid must therefore stay
 within your chip limit less 3% at the feed points. With a chip limit of 5%,
@@ -219,15 +223,17 @@ the routed block first.
    * - SDC
      - one file for each mode, ``func`` and ``shift``
 
-For release 1.1 the views are wrench_duc.gds, wrench_duc.v, wrench_duc.lef,
+The views are wrench_duc.gds, wrench_duc.v, wrench_duc.lef,
 wrench_duc_slow.lib, wrench_duc_typ.lib, wrench_duc_fast.lib, the SPEF of
 each corner under the same names, wrench_duc_func.sdc and
-wrench_duc_shift.sdc, written by ``make views`` in run 023. Each was loaded
-once with the kit's tools there: the GDS and LEF with KLayout and the kit's
-technology and map file, the LEF with OpenROAD on the kit's technology LEF,
-and the Liberty, netlist, SPEF and SDC with OpenSTA, which timed the netlist
-to the sign-off's slack at the slow corner and in every hold check
-(runs/023_release.rst).
+wrench_duc_shift.sdc. Release 1.2's were written by ``make views`` in run
+025, and ``make view-timing`` timed its netlist, SPEF and SDC with OpenSTA
+in five corner and mode sessions for each cell Liberty: with the platform's
+copy to sign-off's slack (setup +0.103 ns, hold +0.077 ns), with the kit's
+later copy at setup +0.070 ns and hold +0.035 ns, with no miss. Release
+1.1's views (run 023) were also loaded once with KLayout and OpenROAD; that
+load was not repeated for release 1.2, whose GDS and LEF come from the same
+scripts.
 
 Constraints and the grade
 -------------------------
@@ -334,10 +340,11 @@ once, as to your own cells. The SDC views carry the derates as plain
 The views and sign-off read the cells' Liberty of the flow's platform
 (revision 0.1.3). The kit's own copy is a later revision (0.1.4). ``make
 view-timing`` times the views with both, one corner and mode a session. On
-release 1.1 neither has a miss: with the kit's copy the worst hold slack is
-+0.028 ns at the fast corner and the worst setup slack +0.075 ns at the slow
-corner, against +0.069 and +0.108 ns with the platform's copy (run 023). The
-ECO gives every endpoint 0.07 ns of hold for this reason. Time the block with
+release 1.2 neither has a miss: with the kit's copy the worst hold slack is
++0.035 ns at the fast corner and the worst setup slack +0.070 ns at the slow
+corner, against +0.077 and +0.103 ns with the platform's copy (run 025; on
+release 1.1, +0.028 and +0.075 ns against +0.069 and +0.108 ns, run 023).
+The ECO gives every endpoint 0.07 ns of hold for this reason. Time the block with
 the copy that your chip uses; with the kit's, expect the smaller setup margin.
 
 The written SDC of each mode takes the reference registers of its port
@@ -515,8 +522,9 @@ Software bring-up
    of the automatic load of the reset values.
 2. Configure. Write LINK_CFG with K - 1 and RBD, NCO0_FTW, NCO0_POFF, NCO1_FTW,
    NCO1_POFF, DELAY0 and DELAY1. Write CTRL with the channel enables and SCR,
-   and with LINK0_EN, LINK1_EN and RX_EN at 0. The disabled links send zeros
-   to the DACs.
+   with CH0_INV and CH1_INV as each DAC's spectrum needs (release 1.2; 0
+   sends release 1.1's octets), and with LINK0_EN, LINK1_EN and RX_EN at 0.
+   The disabled links send zeros to the DACs.
 3. Load. Write 1 to UPDATE and read UPDATE until BUSY is 0.
 4. SYSREF. Have the clock source send SYSREF to the block and the DACs. Read
    STATUS until LMFC_VALID is 1.
@@ -533,3 +541,82 @@ with an error, so always wait for BUSY to fall. While ``core_clk`` is stopped
 or the core is in reset, a load waits and BUSY stays 1. A later change of K
 needs a new SYSREF. A later change of FTW keeps the links up, and the next
 SYSREF restarts that NCO's phase at 0.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with a functional change made on it by
+an ECO, not a new layout. The ports, pins, outline, supply grid and clock
+trunks are those of release 1.1, so a chip floorplan for release 1.1 takes
+release 1.2 as it is.
+
+Measured figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 025 measured release 1.2 with the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (run 025)
+     - Release 1.1 (run 023)
+   * - worst setup slack, slow corner
+     - +0.103 ns
+     - +0.108 ns
+   * - worst hold slack, fast / typical / slow corner
+     - +0.077 / +0.162 / +0.296 ns
+     - +0.069 / +0.148 / +0.266 ns
+   * - power at the typical corner, workload run
+     - 126.5 mW
+     - 126.1 mW
+   * - static IR drop, VDD / VSS
+     - 0.19% / 0.10%
+     - 0.19% / 0.10%
+   * - cell area
+     - 622,461 um2
+     - 612,209 um2
+   * - wire length
+     - 1,752,858 um
+     - 1,711,405 um
+
+The worst setup path of both releases is the delay line's SRAM read
+(``u_dly0_odd`` to ``u_delay_line0/odd_captured[9]``). The ECO moved no
+release 1.1 cell. It routed 1,698 nets, the new ones included, of a block
+whose release 1.1 layout has 39,275; the port budgets and the pins are those
+of release 1.1.
+
+Spectral inversion
+~~~~~~~~~~~~~~~~~~
+
+CTRL bits 6 (CH0_INV) and 7 (CH1_INV) invert each channel's output spectrum:
+while a channel's bit is 1 in its shadow, every Q sample that it sends is
+negated, and -32768 is sent as +32767. Both reset to 0, and with both at 0
+every octet at the transmit pins equals release 1.1's, cycle for cycle. The
+bits are loaded by UPDATE and by the automatic load after each reset, as
+every other CTRL field. The Wrench-DUC interface specification, section
+Spectral inversion, gives the cycle at which a load takes effect. Release
+1.1 ignores these bits on write and reads them as 0, so software for release
+1.1 keeps release 1.1's output on release 1.2 as long as it writes them as
+0.
+
+Spare cells
+~~~~~~~~~~~
+
+For a later metal-only fix, release 1.2 carries 35 spare cell groups, 315
+logic cells and 35 tie cells, over the standard-cell rows on a grid of 7
+columns and 5 rows (pitch 294.0 um by 207.0 um, the core divided evenly;
+a group that would fall within 25 um of an SRAM moves to 25 um above it).
+Each group holds one each of ``sg13g2_inv_1``, ``sg13g2_buf_1``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and ``sg13g2_sdfrbpq_1``, with every
+input tied low through the group's own ``sg13g2_tielo`` and every output
+unconnected. The spare scan flop's clock and reset are tied low too, so it is
+held in reset and loads no clock tree. The cells are named
+``spare_ROW_COLUMN_KIND``, row 0 at the south edge and column 0 at the west
+edge. The netlist view carries them; no timing path runs through them. The
+boxes below are those of the final database of the release run.
+
+.. include:: spare_map.rst
+

@@ -40,6 +40,10 @@ hand-off. Flow results go to ``build/flow``, sign-off results to
      - compares release 1.1's databases and netlists with the hashes of its
        release run (``runs/release_1_1.sha256``), the GDS left out since its
        headers carry the time of writing
+   * - ``make release-1.2-hashes``
+     - compares release 1.2's synthesized netlist, patch, databases and final
+       netlist with the hashes of its release run 025
+       (``runs/release_1_2.sha256``)
    * - ``make eco-source``
      - release 1.2's sources in ``build/eco/src``: release 1.1's RTL, bench,
        tests and model with the patches of ``eco/`` applied in name order

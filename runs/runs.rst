@@ -274,3 +274,21 @@ Runs
      - 0
      - 0 router markers, 0 drc markers
      - 2,206,891 um2 die, 55.6%
+   * - 024 release 1.2 ECO trials on release 1.1's final database: functional diff, routing scope, RTL restructure, repair, a kept-net trial, and a sign-off trial that failed equiv, gatesim, electrical and frozen
+     - 592f300 to b60f97f (working build)
+     - ECO stage; sign-off on trial 6 and trial 7
+     - -1.793, then -0.080, +0.021 after sizing (trial 6); +0.103 (trial 7, sign-off)
+     - not read
+     - +0.070 (ECO judgement, fast); +0.077 (trial 7, sign-off)
+     - 0
+     - 0 router markers in every trial that routed
+     - 807 to 815 cells copied, 350 spare cells
+   * - 025 release 1.2: ``make signoff`` of b60f97f in a fresh clone (SIGNOFF PASS, 30 checks; 8 of 9 scripts, the floorplan check stopped on the routed database), with release 1.1's hashes, views, reports and view timing; ``make signoff`` again in the same clone at b13fffb (SIGNOFF PASS, 31 checks, record 18 of 18; 9 of 9 scripts) and release 1.1's configuration there (SIGNOFF PASS, 30 checks, record 18 of 18)
+     - b60f97f
+     - full sign-off
+     - +0.103
+     - 0
+     - +0.077 (fast), +0.162 (typical), +0.296 (slow)
+     - 0
+     - 0 router markers, 0 drc markers
+     - 2,206,891 um2 die; 1,200 cells added, 386 removed, 0 moved

@@ -15,3 +15,19 @@ wrench_duc,setup_slack_ns,0.107558
 wrench_duc,synth_cells,33151
 wrench_duc,timed_endpoints,24668
 wrench_duc,wire_length_um,1.71141e+06
+wrench_duc-r12,bench_latency_cycles,15
+wrench_duc-r12,bench_output_msps,550.2
+wrench_duc-r12,cell_area_um2,622461
+wrench_duc-r12,core_area_um2,2.13872e+06
+wrench_duc-r12,die_area_um2,2.20689e+06
+wrench_duc-r12,excepted_endpoints,8662
+wrench_duc-r12,exceptions,32
+wrench_duc-r12,hold_slack_ns,0.077073
+wrench_duc-r12,latency_spread_cycles,0
+wrench_duc-r12,max_delays_ns,46.87
+wrench_duc-r12,period_ns,7.27
+wrench_duc-r12,power_mw,126.474
+wrench_duc-r12,setup_slack_ns,0.103157
+wrench_duc-r12,synth_cells,33064
+wrench_duc-r12,timed_endpoints,24716
+wrench_duc-r12,wire_length_um,1.75286e+06
