@@ -93,6 +93,6 @@ The test command is:
 
     make ci
 
-It runs the reference model's self-checks, checks that the committed cases equal freshly generated ones, runs `signoff run signoff/wrench_duc.toml --only lock,design,bench,coverage,mutants` and the four-state start-up run on release 1.1's sources, then `make eco-source` and the same checks on release 1.2's sources (`signoff/wrench_duc_r12.toml`, `build/eco/src`), beside the flow through placement; it then fails the placed database on unmatched constraints, unconstrained endpoints, illegal placement or an unconnected supply, and runs `signoff run --early`, the floorplan check and the scan shift simulation on it. A clean clone of commit 4395c88 with an empty HOME passed all twelve steps in 532 s, about 9 minutes, beside the release run 025 on the same machine. `.ci/run` installs the system packages it needs and calls it. CI runs no layout of release 1.2: its ECO stage starts from release 1.1's final database.
+It runs the reference model's self-checks, checks that the committed cases equal freshly generated ones, runs `signoff run signoff/wrench_duc.toml --only lock,design,bench,coverage,mutants` and the four-state start-up run on release 1.1's sources, then `make eco-source` and the same checks on release 1.2's sources (`signoff/wrench_duc_r12.toml`, `build/eco/src`), beside the flow through placement; it then fails the placed database on unmatched constraints, unconstrained endpoints, illegal placement or an unconnected supply, and runs `signoff run --early`, the floorplan check and the scan shift simulation on it. A clean clone of commit 1b781ed with an empty HOME passed all twelve steps in 397 s, about 7 minutes (532 s at 4395c88, beside the release run 025 on the same machine). `.ci/run` installs the system packages it needs and calls it. CI runs no layout of release 1.2: its ECO stage starts from release 1.1's final database.
 
 `make signoff` rebuilds release 1.1 from the RTL to GDS, trunk stage and ECO included, then makes release 1.2 from its final database, runs the sign-off command on release 1.2 and then the project's scripts; from an empty `build/` it took about 118 minutes in run 025, and views, reports and view timing 4 more. `make signoff-1.1` signs off release 1.1 instead. Run either with `HOME` set; an empty folder serves. The sign-off command's LVS step calls magic, which stops with a segmentation fault when `HOME` is unset (run 014). `make views` and `make reports` then write release 1.2's hand-off views and reports from its results, and stop when the database is not the one that sign-off read. `make view-timing` times the written views with the platform's and the kit's cell Liberty and fails on any miss. runs/signoff.csv, which the sign-off command's record check compares, holds the figures of release 1.1 (run 023) and of release 1.2 (run 025): each release run ran with `SIGNOFF_ARGS=--record`, which `make signoff` passes on to the sign-off command. doc/make_targets.rst lists the other targets.
