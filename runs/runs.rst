@@ -292,3 +292,12 @@ Runs
      - 0
      - 0 router markers, 0 drc markers
      - 2,206,891 um2 die; 1,200 cells added, 386 removed, 0 moved
+   * - 026 release 1.2: ``make signoff`` of 99f16bc in a clean checkout with an empty ``build/`` (SIGNOFF PASS, 32 checks with lock, record 18 of 18; 9 of 9 scripts in the same run); release 1.1's and release 1.2's databases equal runs 023 and 025
+     - 99f16bc (inputs of b60f97f)
+     - full sign-off
+     - +0.103
+     - 0
+     - +0.077 (fast), +0.162 (typical), +0.296 (slow)
+     - 0
+     - 0 router markers, 0 drc markers
+     - as run 025

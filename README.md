@@ -6,13 +6,13 @@ Wrench-DUC is the two-channel JESD204B interpolating digital upconverter of a DA
 
 ## Status
 
-**Release 1.2 is signed off.** It adds spectral inversion for each channel (CTRL bits 6 and 7) to release 1.1 as a functional ECO on release 1.1's final database, with 35 spare cell groups for a later metal-only fix. Its build inputs are those of commit b60f97f. Run 025, a `make signoff` of b60f97f in a fresh clone with an empty `build/`, at 8 threads and seed 42, with `HOME` set to an empty folder and `SIGNOFF_ARGS=--record`, ended in SIGNOFF PASS with 30 checks passing (lock, rebuilt, levels and record not applicable: the clone has no locked limits beside it, and that run wrote release 1.2's rows of runs/signoff.csv), and eight of the nine scripts passed. The ninth, the floorplan check, stopped on the routed database, which it had never read before; commit b13fffb mended it (it changes no build input), and `make signoff` of b13fffb in the same clone, with the flow's stages kept, then ended in SIGNOFF PASS with 31 checks passing (record 18 of 18 against the rows that run 025 wrote) and all nine scripts passing. The sign-off command on release 1.1's configuration passed there too, with 30 checks (record 18 of 18 against run 023's rows). `make release-1.1-hashes`, `make views`, `make reports` and `make view-timing` passed in the same clone (runs/025_release.rst). A fresh-clone `make signoff` of b13fffb, which would show all of this in one run, has not been made.
+**Release 1.2 is signed off.** It adds spectral inversion for each channel (CTRL bits 6 and 7) to release 1.1 as a functional ECO on release 1.1's final database, with 35 spare cell groups for a later metal-only fix. Its build inputs are those of commit b60f97f. Run 025, a `make signoff` of b60f97f in a fresh clone with an empty `build/`, at 8 threads and seed 42, with `HOME` set to an empty folder and `SIGNOFF_ARGS=--record`, ended in SIGNOFF PASS with 30 checks passing (lock, rebuilt, levels and record not applicable: the clone has no locked limits beside it, and that run wrote release 1.2's rows of runs/signoff.csv), and eight of the nine scripts passed. The ninth, the floorplan check, stopped on the routed database, which it had never read before; commit b13fffb mended it (it changes no build input), and `make signoff` of b13fffb in the same clone, with the flow's stages kept, then ended in SIGNOFF PASS with 31 checks passing (record 18 of 18 against the rows that run 025 wrote) and all nine scripts passing. The sign-off command on release 1.1's configuration passed there too, with 30 checks (record 18 of 18 against run 023's rows). `make release-1.1-hashes`, `make views`, `make reports` and `make view-timing` passed in the same clone (runs/025_release.rst). Run 026, `make signoff` of 99f16bc (release 1.2's build inputs with the mended floorplan check) in a clean checkout with an empty `build/` and an empty `HOME`, ended in SIGNOFF PASS with 32 checks passing, the lock and record (18 of 18) among them, and all nine checks of `scripts/signoff_all.sh` passed in that one run; release 1.1's and release 1.2's databases equal those of runs 023 and 025 (runs/026_release_one_run.rst).
 
 | release | build inputs (commit) | release run | signed off |
 |---|---|---|---|
 | 1.0 | 2b59dab | run 014, `make signoff` of 2b59dab in a fresh clone, then `make views` and `make reports` (runs/014_release_views.rst) | no: SIGNOFF PASS with 31 checks, but the trunk report failed with 1,057 um of clock trunk on Metal2 and Metal3 (1,082 um as the report counts since 0be5955, with the nets through clock gates); its views failed hold by 0.011 ns with the kit's later cell Liberty |
 | 1.1 | 0be5955 | run 023, `make signoff` of 0be5955 in a fresh clone, then `make views`, `make reports` and `make view-timing` (runs/023_release.rst) | yes: SIGNOFF PASS with 30 checks, 8 of 8 scripts |
-| 1.2 | b60f97f | run 025, `make signoff` of b60f97f in a fresh clone, then `make release-1.1-hashes`, `make views`, `make reports` and `make view-timing`; `make signoff` again in the same clone at b13fffb, whose floorplan check reads the routed database (runs/025_release.rst) | yes: SIGNOFF PASS with 30 checks and 8 of 9 scripts in the fresh clone; SIGNOFF PASS with 31 checks and 9 of 9 scripts in the second run |
+| 1.2 | b60f97f | run 025, `make signoff` of b60f97f in a fresh clone, then `make release-1.1-hashes`, `make views`, `make reports` and `make view-timing`; `make signoff` again in the same clone at b13fffb, whose floorplan check reads the routed database (runs/025_release.rst); run 026, `make signoff` of 99f16bc in a clean checkout (runs/026_release_one_run.rst) | yes: SIGNOFF PASS with 30 checks and 8 of 9 scripts in the fresh clone; SIGNOFF PASS with 31 checks and 9 of 9 scripts in the second run; SIGNOFF PASS with 32 checks and 9 of 9 in the one run of run 026 |
 
 A release is named here by the commit of its build inputs (RTL, constraints, flow scripts, settings, stage scripts and the patches of `eco/`); the repository carries no tags. Later commits that change only documents and run records leave those inputs as they are.
 
@@ -62,7 +62,6 @@ Every figure below is from run 025 (commit b60f97f, release 1.2) unless the row 
 
 ## What is open
 
-- **One-run release of release 1.2**: run 025's fresh-clone `make signoff` passed sign-off but not the floorplan check, which was mended after it; all nine scripts passed in a second `make signoff` in the same clone with the stages kept. A fresh-clone `make signoff` of b13fffb or later has not been made.
 - **Views in a chip session**: the views were loaded once with the kit's tools, but not used in a chip-level session. The SDC views take their port budgets' reference registers at the slow corner, so setup on the `sysref` input can read a few picoseconds less than sign-off's at the typical and fast corners.
 - **Cell Liberty revision**: the flow, sign-off and the views read the cells' Liberty of the flow's platform (revision 0.1.3). `make view-timing` times the views with it and with the kit's later copy (0.1.4); both pass on release 1.2's views (run 025).
 - **Density**: sign-off notes that density was not checked. The block carries no fill, as the integration notes say.
