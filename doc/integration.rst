@@ -510,8 +510,8 @@ section Resets of one domain, gives every detail.
        Restart the links if they ran without scrambling.
 
 In shift mode the reset pins act directly, so the tester holds them high.
-Events raised just after a reset can be lost, so read STATUS after any reset
-rather than rely on IRQ_STATUS alone.
+Events raised just before or just after a reset can be lost, so read STATUS
+after any reset rather than rely on IRQ_STATUS alone.
 
 Software bring-up
 -----------------

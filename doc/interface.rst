@@ -480,7 +480,9 @@ before c0:
        c0 + K - 1 and set again in c0 + K. The event SYSREF_MOVED is raised
        in cycle c0 + 1. A transmit link in ILAS or DATA cuts its current
        multiframe short at the ports, starts a new one in cycle c0 + 2 and
-       sends /K/ from cycle c0 + 4.
+       sends /K/ from cycle c0 + 4. ``rx_sync_n`` does not rise in c0, and a
+       link in CGS that meets the conditions of the section States starts its
+       ILAS at c0 + 2 and also sends /K/ from c0 + 4.
 
 The NCO phase plays no part in this. An accumulator that would not have held 0
 in cycle c0 restarts from 0 there and nothing else happens.
@@ -579,8 +581,12 @@ Receive link control and rx_sync_n
 * the receive link is restarting
 
 It rises in a cycle c0 + m K, the first such cycle after both lanes show code
-group sync to the core. The receiver never reports errors by short SYNC~
-pulses. Every low level on ``rx_sync_n`` is a synchronization request.
+group sync to the core. A lane has code group sync from the ``rx_clk`` edge
+after the one at which the port register takes the word that completes its
+fourth /K/, and shows it to the core from the second ``core_clk`` edge after
+that, or the third if its synchronizer takes one cycle more. The receiver
+never reports errors by short SYNC~ pulses. Every low level on ``rx_sync_n``
+is a synchronization request.
 
 The lane enables are low while ``CTRL.RX_EN`` is 0 and during a restart. At
 all other times they are high, also while LMFC valid is clear, so the lanes
@@ -597,8 +603,11 @@ is always accepted, and one of 193 frames or more always restarts the link.
 
 A restart stops the buffer reads, makes unmap send zero, and holds both lane
 enables low for at least K cycles and until both lanes show neither ready nor
-code group sync. The link then starts again from code group sync. The receive
-link also begins with a restart after a core reset.
+code group sync to the core. The lane enables rise at the ``core_clk`` edge
+after the first cycle in which both conditions hold. The link then starts
+again from code group sync. The receive link also begins with a restart after
+a core reset. After a load in cycle e that clears RX_EN, ``rx_sync_n`` is low
+from cycle e + 1.
 
 Release rule
 ~~~~~~~~~~~~
@@ -676,7 +685,10 @@ Each lane's write pointer crosses to the core in Gray code. The core takes the
 write pointer minus the read pointer (mod 256) in the release cycle r as its
 reference and compares it in every cycle from r + 1 on. A change of more than
 2 entries either way (``DRIFT_LIMIT``) raises the event DRIFTn for that lane,
-and the receive link restarts. A lane that loses its ready flag in the same
+and the receive link restarts. ``rx_sync_n`` falls and the reads stop at the
+latest at the seventh ``core_clk`` edge after the ``rx_clk`` edge of the buffer
+write, or at the third ``core_clk`` edge after the read address, that takes
+the spacing beyond the limit. A lane that loses its ready flag in the same
 cycle masks every drift flag of that cycle, since its pointer reset can look
 like a drift, so only LANE_LOSTn is raised. With ``rx_clk`` off frequency by up
 to 100 ppm either way, the event comes before the first frame that was read
@@ -943,6 +955,10 @@ is enabled again, its outputs follow the formulas above with x[m] = 0 for
 every sample that entered while the channel was disabled. Its accumulator runs
 on throughout, so its phase keeps the SYSREF alignment.
 
+A load in cycle e that clears CHn_EN makes the halfband outputs 0 from the
+first output of the frame read in cycle e - 7. A load that sets it lets the
+frames read from cycle e - 2 on enter as x[m].
+
 Worked example
 ~~~~~~~~~~~~~~
 
@@ -987,9 +1003,12 @@ multiframe boundary at the ports, a cycle b = c0 + 2 + m K, once all of these
 hold:
 
 * ``tx_sync_n`` for the link was sampled high at the edge b - 4
-* LMFC valid is set
+* LMFC valid is set in cycle b - 3
 * the link is enabled
 * the link has sent /K/ for at least K frames before b
+
+After the SYSREF that sets LMFC valid, the first ILAS therefore starts at
+c0 + 2 + K at the earliest.
 
 A low ``tx_sync_n`` while the link is already in CGS keeps it there but does
 not restart its count of /K/ frames. A low sample at an edge after b - 4 sends
@@ -1131,10 +1150,15 @@ Scrambler
     s[n] = d[n] xor s[n - 14] xor s[n - 15].
 
   The history is all zero at the first DATA octet, and only DATA octets enter
-  it. With SCR = 0, octets are sent as they are. A change of SCR in DATA takes
-  effect at once, without a new ILAS. The history is kept in every DATA frame
-  whatever SCR is, so after a change to 1 the lane is scrambled as if SCR had
-  been 1 since the first DATA frame.
+  it. With SCR = 0, octets are sent as they are. A change of SCR in DATA needs
+  no new ILAS. After a load in cycle e that changes SCR in DATA, the word that
+  leaves in cycle e + 1 is scrambled under the old setting and given the
+  character insertion of the new setting, and from cycle e + 2 both follow the
+  new setting. After a change from 1 to 0, octet 3 of the word in cycle e + 2,
+  the first that is not scrambled, is compared with octet 3 of the word in
+  cycle e + 1 as scrambled. The history is kept in every DATA frame whatever
+  SCR is, so after a change to 1 the lane is scrambled as if SCR had been 1
+  since the first DATA frame.
 
 Character insertion
   Only octet 3, the last octet of the frame, can be replaced:
@@ -1503,19 +1527,25 @@ request waits for the core to become active. So the staged values never change
 while the core is taking a load. When BUSY reads 0 again, the shadows hold the
 staged values.
 
-With both clocks running, BUSY follows a reset as below. The bounds count
-``apb_pclk`` cycles at 50 MHz and ``core_clk`` cycles at 137.5 MHz from the
-rise of the reset pin, and include one extra cycle at each synchronizer that
-the handshake passes.
+With both clocks running, BUSY follows an UPDATE write or a reset as below.
+The bounds count ``apb_pclk`` cycles at 50 MHz and ``core_clk`` cycles at
+137.5 MHz from the edge that completes the write or from the rise of the reset
+pin, and include one extra cycle at each synchronizer that the handshake
+passes.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 30 32 22
 
-   * - Reset
+   * - Cause
      - BUSY reads 1
      - BUSY reads 0 again at the latest
      - Simulated, worst of 300
+   * - UPDATE write
+     - from the next transfer
+     - 9 ``apb_pclk`` cycles plus 11 ``core_clk`` cycles after the edge that
+       completes the write (260 ns)
+     - not simulated
    * - ``apb_presetn``
      - from the end of the reset, so in the first transfer
      - 13 ``apb_pclk`` cycles plus 11 ``core_clk`` cycles after
@@ -1528,18 +1558,20 @@ the handshake passes.
        ``core_rst_n`` rises (451 ns)
      - 367 ns
 
-After an APB reset the register file requests the load at its fifth
-``apb_pclk`` edge, once it has seen the core active. The core synchronizes,
-confirms and loads the request in six cycles, the acknowledge returns in three
-``apb_pclk`` cycles, the core drops it in three cycles and the register file
-sees it fall in three more ``apb_pclk`` cycles. After a core reset the request
-waits for the core's active flag, which rises at the 18th ``core_clk`` edge
-after ``core_rst_n`` rises and takes three ``apb_pclk`` cycles to be seen. The
-simulated figures come from resets at drifting clock phases, in which the
-synchronizers never add a cycle.
+After an UPDATE write the register file requests the load at the next
+``apb_pclk`` edge, and after an APB reset at its fifth ``apb_pclk`` edge, once
+it has seen the core active. The core synchronizes, confirms and loads the
+request in six cycles, the acknowledge returns in three ``apb_pclk`` cycles,
+the core drops it in three cycles and the register file sees it fall in three
+more ``apb_pclk`` cycles. After a core reset the request waits for the core's
+active flag, which rises at the 18th ``core_clk`` edge after ``core_rst_n``
+rises and takes three ``apb_pclk`` cycles to be seen. The simulated figures
+come from resets at drifting clock phases, in which the synchronizers never
+add a cycle.
 
-A load affects the core as follows. The effects start a few cycles after the
-load, and the exact cycle is not visible at the ports.
+A load affects the core as follows. The load cycle e, the first cycle in
+which the shadow registers hold the loaded values, is not visible at the
+ports, but each effect is fixed relative to it.
 
 .. list-table::
    :header-rows: 1
@@ -1556,18 +1588,19 @@ load, and the exact cycle is not visible at the ports.
      - Cleared, the receive link restarts and stays down. Set, it starts from
        code group sync.
    * - SCR
-     - Used at once by both links, also in DATA, and announced in the next
-       ILAS. Change it while the links are disabled or in CGS, since a change
-       in DATA is not announced to the DACs.
+     - Used by both links, also in DATA with the timing given in the section
+       DATA, and announced in the next ILAS. Change it while the links are
+       disabled or in CGS, since a change in DATA is not announced to the
+       DACs.
    * - K_MINUS_1
      - Clears LMFC valid, so the links restart after the next SYSREF.
    * - RBD
      - Used from the next release.
    * - FTW
-     - Changes the accumulator step at once. The next SYSREF restarts the
-       accumulator at 0 in its c0 and has no other effect.
+     - The step from cycle e to e + 1 is the new FTW. The next SYSREF
+       restarts the accumulator at 0 in its c0 and has no other effect.
    * - POFF
-     - Changes the output phase at once.
+     - Applies from the frame read in cycle e - 1.
    * - CHn_INV
      - The Q lane of the channel follows the new value from the third cycle
        after the load, also in DATA and without a restart. The section
@@ -1603,6 +1636,8 @@ IRQ_ENABLE of the previous cycle.
 
 Events are lost in these cases:
 
+* An event raised less than 3 ``apb_pclk`` cycles before ``core_rst_n`` falls
+  may be dropped.
 * An event raised in the first 16 core cycles after a core reset ends, that is
   before the 18th ``core_clk`` edge after ``core_rst_n`` rises, is dropped. One
   raised in the two cycles after that may be dropped.
@@ -1632,13 +1667,13 @@ Resets of one domain
      - The lane enables fall and stay low for at least K cycles, so both lane
        receivers return to counting, stop writing and drop ready and code
        group sync. The register file keeps its staged values and raises no
-       event, and events raised just after the reset are dropped as given in
-       the section Status and interrupts. STATUS keeps its last sample from
-       before the reset until the first sample after it, as given in that
-       section. BUSY rises and the register file loads the staged values
-       again once the core is active, as given in the section Configuration
-       loads. A load that was in progress completes after the reset ends,
-       with the staged values, and the automatic load follows it.
+       event, and events raised shortly before or just after the reset can be
+       dropped, as given in the section Status and interrupts. STATUS keeps
+       its last sample from before the reset until the first sample after it,
+       as given in that section. BUSY rises and the register file loads the
+       staged values again once the core is active, as given in the section
+       Configuration loads. A load that was in progress completes after the
+       reset ends, with the staged values, and the automatic load follows it.
    * - ``rx_rst_n``
      - The lane receivers return to counting, writes stop, and ready, code
        group sync and the write pointers are reset. Words at the ports are
@@ -1753,9 +1788,8 @@ Requests that meet
    * - A load that leaves K unchanged and a SYSREF alignment in the same
        cycle
      - Both take effect. The SYSREF acts as in the section LMFC valid, and
-       each changed field as in the section Configuration loads. Since the
-       load cycle is not visible at the ports, which FTW makes the first step
-       after c0 is not specified.
+       each changed field as in the section Configuration loads, so the step
+       from c0 to c0 + 1 is the new FTW.
    * - A configuration load that changes FTW, followed by a SYSREF
      - The accumulators restart at 0 in the SYSREF's c0. The links go on and
        no event is raised.
