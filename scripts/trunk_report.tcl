@@ -28,16 +28,25 @@ proc um {value} {
   return [format "%.3f" [expr {$value / $::dbu}]]
 }
 
-# Sort an instance by its cell
-proc cell_kind {inst} {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+# Sort a load pin by its cell
+# A register, latch or memory is a clock sink, and a buffer, inverter or
+# clock gate drives the tree on. Any other cell, such as an antenna diode,
+# is neither, so that it leaves its net's class as it is. Registers and
+# latches are told by the database's sequential flag or a clock pin, which
+# the flow takes from the Liberty.
+proc cell_kind {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set name [$master getName]
+  if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $name]} {
     return buffer
   }
-  if {[regexp {^sg13g2_s?lgcp_[0-9]+$} $master]} {
+  if {[regexp {^sg13g2_s?lgcp_[0-9]+$} $name]} {
     return gate
   }
-  return sink
+  if {[$master isBlock] || [$master isSequential] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    return sink
+  }
+  return other
 }
 
 # Collect the pin windows of a net
@@ -358,18 +367,20 @@ if {[catch {
     finish [list "the database has no rows, so the pin access window is unknown"]
   }
   set window [[[lindex $rows 0] getSite] getHeight]
-  puts "trunk_report: a trunk net is a clock net from its root port through buffers, inverters and clock gates that drives at least one of them and no other pin"
+  puts "trunk_report: a trunk net is a clock net from its root port through buffers, inverters and clock gates that drives at least one of them and no register, latch or memory clock pin. Other loads, such as antenna diodes, leave the class as it is"
   puts "trunk_report: pin access is a via, or a segment with both ends within [um $window] um (one row) of one pin of its net"
 
   # Walk each clock from its port
   # The walk passes through buffers, inverters and clock gates. A net that
-  # drives a register or memory clock pin, or nothing but sinks, is a leaf
-  # net. Every other net lies between the root and the last buffer level, so
-  # the specification counts it as trunk and it is judged as one. Among them,
-  # a net that drives clock gates beside buffers, or a clock gate output that
-  # drives buffers only, is counted as a gate net as well.
+  # drives a register, latch or memory clock pin, or no buffer, inverter or
+  # clock gate, is a leaf net. Every other net lies between the root and the
+  # last buffer level, so the specification counts it as trunk and it is
+  # judged as one. Among them, a net that drives clock gates beside buffers,
+  # or a clock gate output that drives buffers only, is counted as a gate net
+  # as well. Loads of other cells are listed and do not change a net's class.
   set trunk_nets {}
   set walked {}
+  set other_trunks {}
   foreach port_name $clock_ports {
     set bterm [$block findBTerm $port_name]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -379,6 +390,8 @@ if {[catch {
     set pending [list [$bterm getNet]]
     set seen {}
     set counts {trunk 0 gate 0 leaf 0}
+    set sink_count 0
+    set other_count 0
     while {[llength $pending] > 0} {
       set net [lindex $pending 0]
       set pending [lrange $pending 1 end]
@@ -389,11 +402,12 @@ if {[catch {
 
       # Find the driver and count the loads by kind
       set driver port
-      set loads {buffer 0 gate 0 sink 0}
+      set loads {buffer 0 gate 0 sink 0 other 0}
       set sink_pins {}
+      set other_pins {}
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        set kind [cell_kind $inst]
+        set kind [cell_kind $iterm]
         if {[$iterm isOutputSignal]} {
           set driver $kind
           continue
@@ -402,8 +416,13 @@ if {[catch {
           continue
         }
         dict incr loads $kind
+        set pin_text "[$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName])"
         if {$kind eq "sink"} {
-          lappend sink_pins "[$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName])"
+          lappend sink_pins $pin_text
+          continue
+        }
+        if {$kind eq "other"} {
+          lappend other_pins $pin_text
           continue
         }
         foreach output [$inst getITerms] {
@@ -426,16 +445,32 @@ if {[catch {
       }
       dict incr counts $class
       dict set walked [$net getId] [list $port_name $class $sink_pins]
+      incr sink_count [dict get $loads sink]
+      incr other_count [dict get $loads other]
       if {$class eq "trunk"} {
         lappend trunk_nets [list $port_name $net]
+        if {[llength $other_pins] > 0} {
+          lappend other_trunks [list $port_name $net $other_pins]
+        }
       }
     }
     dict with counts {
-      puts "trunk_report: $port_name has $trunk trunk nets ($gate of them at clock gates) and $leaf leaf nets"
+      puts "trunk_report: $port_name has $trunk trunk nets ($gate of them at clock gates) and $leaf leaf nets, $sink_count clock sink pins and $other_count pins of other cells"
       if {$trunk == 0} {
         lappend problems "$port_name has no trunk nets, so its clock tree is not built"
       }
     }
+
+    # Stop on a tree without sinks
+    # A database without sequential flags or clock pins would sort every
+    # register as neither, and leaf nets with buffers as trunks.
+    if {$sink_count == 0} {
+      lappend problems "$port_name reaches no register, latch or memory clock pin, so the walk can't tell leaf nets from trunks"
+    }
+  }
+  foreach entry $other_trunks {
+    lassign $entry port_name net other_pins
+    puts "trunk_report: [$net getName] of $port_name drives [join $other_pins {, }] beside its tree loads. The cell is neither a clock sink nor a tree driver, so the net is walked as a trunk."
   }
 
   # Check that the trunks are routed
@@ -455,8 +490,9 @@ if {[catch {
 
   # Explain the rule nets that the walk leaves out
   # The trunk stage takes every net that carries the clock_trunk rule, which
-  # the clock tree stage gave before routing. A cell added later, such as an
-  # antenna diode, makes the walk above sort such a net as a leaf net.
+  # the clock tree stage gave before routing. A repair that later moves a
+  # net's tree loads, or hangs a register on it, makes the walk above sort
+  # such a net as a leaf net or not reach it.
   set rule_only {}
   if {$rule ne "NULL"} {
     set rule_count 0
@@ -477,7 +513,7 @@ if {[catch {
         set reason "is reached from no clock port"
       } else {
         lassign [dict get $walked [$net getId]] port_name class sink_pins
-        set reason "is walked as a leaf net of $port_name, since it drives [join $sink_pins {, }], which is no buffer, inverter or clock gate"
+        set reason "is walked as a leaf net of $port_name, since it drives [expr {[llength $sink_pins] > 0 ? "the clock sinks [join $sink_pins {, }]" : "no buffer, inverter or clock gate"}]"
       }
       puts "trunk_report: $rule_count nets carry the clock_trunk rule and [llength $trunk_nets] are walked as trunk nets. [$net getName] $reason. Its length is left out of the tables below, and its shapes are measured for spacing with the trunks."
     }
@@ -545,6 +581,32 @@ if {[catch {
     }
     if {$lower_vias > 0} {
       lappend problems "$port_name has $lower_vias trunk vias below Metal4 away from every pin of their net"
+    }
+  }
+
+  # Report the trunk nets with other loads on their own
+  # Their length is in the clock tables above, and is shown here because
+  # such a net used to be left out of them.
+  foreach entry $other_trunks {
+    lassign $entry port_name net
+    set net_lengths {}
+    set net_vias {}
+    if {[$net getWire] ne "NULL"} {
+      measure_net $net $window net_lengths net_vias
+    }
+    puts "trunk_report: [$net getName] alone, length by layer and width, counted in the $port_name table"
+    puts [format "  %-6s %-10s %9s %12s" access layer "width um" "length um"]
+    set total {pin 0 rest 0}
+    foreach key [lsort -dictionary [dict keys $net_lengths]] {
+      lassign $key access layer_name width
+      set length [dict get $net_lengths $key]
+      dict set total $access [expr {[dict get $total $access] + $length}]
+      puts [format "  %-6s %-10s %9s %12s" $access $layer_name [um $width] [um $length]]
+    }
+    puts "  total: pin access [um [dict get $total pin]] um, rest [um [dict get $total rest]] um"
+    foreach key [lsort -dictionary [dict keys $net_vias]] {
+      lassign $key access bottom top
+      puts "  vias: $access $bottom to $top, [dict get $net_vias $key]"
     }
   }
 
