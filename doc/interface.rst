@@ -503,10 +503,30 @@ LMFC valid, and a SYSREF sampled after such a read has returned BUSY 0 sets
 it. For a SYSREF in between, either outcome is correct. You must therefore
 issue SYSREF after BUSY has fallen.
 
-A configuration load that changes K clears LMFC valid. A SYSREF is then needed,
-and it aligns without raising SYSREF_MOVED. The load takes priority over a
-SYSREF alignment in the same cycle, so LMFC valid then stays clear until the
-next SYSREF. A core reset clears LMFC valid too.
+A configuration load that changes K clears LMFC valid. In the load cycle e, the
+first cycle in which the shadow registers hold the loaded values, LMFC valid is
+already clear, and K takes its new value in cycle e + 1. The frames that leave
+the ports before the /K/ of cycle e + 3 (section States) are therefore shaped
+with the old K on the old alignment. A SYSREF is then needed, and it aligns
+without raising SYSREF_MOVED. A SYSREF whose c0 lies near the load has these
+outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - c0
+     - Outcome
+   * - e - 1
+     - The SYSREF acts as in the table above in cycle e - 1, and raises
+       SYSREF_MOVED if it moved a valid LMFC. LMFC valid is clear from cycle
+       e until the next SYSREF.
+   * - e
+     - The load wins. LMFC valid stays clear until the next SYSREF.
+   * - e + 1
+     - LMFC valid is set from cycle e + 1, and the LMFC counts with the new K.
+
+A core reset clears LMFC valid too.
 
 While LMFC valid is clear, ``rx_sync_n`` is low and every enabled transmit link
 is in CGS, so every release and every ILAS that follows falls on aligned edges.
@@ -1169,9 +1189,10 @@ Character insertion
     ``charisk[3]`` is set. The scrambler history keeps the scrambled value.
     This applies from the first DATA frame on.
   * SCR = 0: when octet 3 equals octet 3 (the data value) of the previous
-    frame, and the previous frame's octet 3 was not itself replaced, it is
-    sent as /A/ in the last frame of a multiframe and as /F/ in any other
-    frame. The first DATA frame is never replaced.
+    frame, it is sent as /A/ in the last frame of a multiframe, even if the
+    previous frame's octet 3 was itself replaced. In any other frame it is
+    sent as /F/, unless the previous frame's octet 3 was replaced. The first
+    DATA frame is never replaced.
 
 The last frame of a multiframe is the one that leaves in a cycle
 c0 + 2 + m K + K - 1.
@@ -1593,7 +1614,8 @@ ports, but each effect is fixed relative to it.
        disabled or in CGS, since a change in DATA is not announced to the
        DACs.
    * - K_MINUS_1
-     - Clears LMFC valid, so the links restart after the next SYSREF.
+     - Clears LMFC valid in the load cycle and is used from the cycle after
+       it, so the links restart after the next SYSREF (section LMFC valid).
    * - RBD
      - Used from the next release.
    * - FTW
@@ -1677,7 +1699,10 @@ Resets of one domain
    * - ``rx_rst_n``
      - The lane receivers return to counting, writes stop, and ready, code
        group sync and the write pointers are reset. Words at the ports are
-       ignored as given in the section Clocks and resets.
+       ignored as given in the section Clocks and resets. The lane buffers'
+       write inputs change only at ``rx_clk`` edges, also when ``rx_rst_n``
+       falls, so that a write at the reset lands at the entry that the lane
+       was writing and never at one that the core still reads.
      - The core sees ready and code group sync drop after its two-flop
        synchronizers. If ``rx_sync_n`` was high, it goes low at the third
        ``core_clk`` edge after ``rx_rst_n`` falls, or at the fourth if a
@@ -1783,8 +1808,10 @@ Requests that meet
      - LMFC valid is cleared, the receive link restarts and both transmit
        links go to CGS. They wait for a SYSREF, which aligns without
        SYSREF_MOVED.
-   * - A load that changes K and a SYSREF alignment in the same cycle
-     - The load wins. LMFC valid stays clear until the next SYSREF.
+   * - A load that changes K and a SYSREF alignment in the same cycle, or
+       one cycle before or after it
+     - As given in the section LMFC valid. In the same cycle the load wins,
+       and LMFC valid stays clear until the next SYSREF.
    * - A load that leaves K unchanged and a SYSREF alignment in the same
        cycle
      - Both take effect. The SYSREF acts as in the section LMFC valid, and

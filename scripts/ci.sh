@@ -44,9 +44,17 @@ check_floorplan() {
   grep -q "^check_floorplan: [0-9]* passed, 0 failed" build/check_floorplan.log
 }
 
+# Compare release 1.3's cases with a fresh generation from its model
+cases_r13() {
+  rm -rf build/cases_r13
+  (cd build/eco13/src && python3 model/gen_cases.py --output ../../cases_r13 > ../../cases_r13.log) &&
+    diff -r build/cases_r13 build/eco13/src/tests/cases &&
+    echo "cases-r13: release 1.3's tests/cases equals a fresh generation"
+}
+
 # Steps in report order
-steps=(model cases function fourstate eco-source function-r12 fourstate-r12 flow flow-gate floorplan early
-  scan-shift)
+steps=(model cases function fourstate eco-source function-r12 fourstate-r12 eco13-source cases-r13 function-r13
+  fourstate-r13 buffer-write flow flow-gate floorplan early scan-shift)
 
 # Check the function beside the flow
 # The flow takes 8 threads and this lane at most 6, so that CI stays within
@@ -63,6 +71,14 @@ steps=(model cases function fourstate eco-source function-r12 fourstate-r12 flow
   step function-r12 signoff run signoff/wrench_duc_r12.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci-function-r12
   step fourstate-r12 python3 scripts/fourstate.py --design build/eco/src/design.json --work build/fourstate_r12
+
+  # Check release 1.3's sources, and that its cases equal its model's
+  step eco13-source make --no-print-directory eco13-source
+  step cases-r13 cases_r13
+  step function-r13 signoff run signoff/wrench_duc_r13.toml --only lock,design,bench,coverage,mutants -j 6 \
+    --out build/signoff/ci-function-r13
+  step fourstate-r13 python3 scripts/fourstate.py --design build/eco13/src/design.json --work build/fourstate_r13
+  step buffer-write make --no-print-directory buffer-write-check
 ) &
 lanes+=("$!")
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 1.2 sources"""
+"""Sources of a release made by ECO"""
 
 import argparse
 import json
@@ -11,9 +11,16 @@ import sys
 PROJECT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 COPIED = ["rtl", "tb", "tests", "model", "design.json"]
 
+# Patches that belong to a later release than the one named
+LATER = {
+    "1.2": ("30_", "40_"),
+    "1.3": (),
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--release", default="1.2", choices=sorted(LATER))
     parser.add_argument("--output", default="build/eco/src")
     parser.add_argument("--patches", nargs="+", help="apply these patches only, in this order")
     arguments = parser.parse_args()
@@ -31,9 +38,11 @@ def main():
         else:
             shutil.copy2(source, os.path.join(target, name))
 
-    # Apply the patches in name order
+    # Apply the release's patches in name order
+    # Test faults (90_*) add a patch of their own, which every release takes.
     patches = arguments.patches or sorted(os.path.join("eco", entry) for entry in os.listdir(os.path.join(PROJECT, "eco"))
-                                          if entry.endswith(".patch"))
+                                          if entry.endswith(".patch")
+                                          and not entry.startswith(LATER[arguments.release]))
     if not patches:
         sys.exit("eco_source: no patch in eco/")
     for patch in patches:
@@ -61,7 +70,7 @@ def main():
     with open(path, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"eco_source: {output} holds the release 1.2 sources")
+    print(f"eco_source: {output} holds the release {arguments.release} sources")
 
 
 if __name__ == "__main__":
