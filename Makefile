@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # and a stage whose inputs changed runs again with every later stage.
 STAMPS = FLOW_HOME=$(FLOW_HOME) FLOW_WORK=$(FLOW_WORK) FLOW_SETTINGS="$(FLOW_SETTINGS)" python3 scripts/flow_stamps.py
 
-.PHONY: eco-source eco-synth eco-layout eco-gds signoff-1.1 release-1.1-hashes release-1.2-hashes spare-map picture-route picture-eco
+.PHONY: eco-source eco-synth eco-layout eco-gds eco13-source eco13-synth eco13-layout eco13-gds signoff-1.1 signoff-1.2 release-1.1-hashes release-1.2-hashes release-1.3-hashes picture-eco13 buffer-write-check release-window spare-map picture-route picture-eco
 .PHONY: ci synth floorplan place cts route trunk eco final gds signoff views reports view-timing check-floorplan check-floorplan-only check-flow cases check-cases cell-count picture fourstate scan-shift trunk-report clock-transitions derate-report
 
 synth:
@@ -88,81 +88,114 @@ gds: final
 	$(ORFS) gds
 	$(STAMPS) record final
 
-# Release 1.2: spectral inversion as a functional ECO on release 1.1's layout
-# The RTL and bench change of release 1.2 stands as patches in eco/, which are
-# applied to a copy of release 1.1's sources. The ECO starts from release
-# 1.1's final database, copies the cones that the new netlist changes, adds the
-# spare cells and routes only the nets whose pins changed.
-ECO_SOURCE = build/eco/src
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wrench_duc/r12
-ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/wrench_duc/r12
-ECO_ORFS = $(ORFS) FLOW_VARIANT=r12
-ECO_STAMP = python3 eco/stamps.py
+# Releases made by functional ECO
+# A release's RTL and bench changes stand as patches in eco/, applied to a
+# copy of release 1.1's sources. Its ECO starts from the final database of the
+# release before it, copies the cones that the new netlist changes, and
+# routes only the nets whose pins changed. Release 1.2 (spectral inversion)
+# starts from release 1.1 and adds the spare cells; release 1.3 (link fixes)
+# starts from release 1.2.
 ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-ECO_SPARE_GRID = ECO_SPARE_COLUMNS=7 ECO_SPARE_ROWS=5
+ECO_SCRIPTS = eco/functional_patch.py eco/patch.tcl eco/repair.tcl eco/route_scope.tcl eco/db_names.tcl \
+	flow/eco.tcl flow/eco_load.tcl flow/fix_wire.tcl flow/trunk_log.tcl
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wrench_duc/r12
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/wrench_duc/r12
+ECO13_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/wrench_duc/r13
+ECO13_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/wrench_duc/r13
 
-eco-source:
-	python3 scripts/eco_source.py --output $(ECO_SOURCE)
+# Targets of one ECO release
+# 1 target prefix, 2 release, 3 flow variant, 4 source folder, 5 start
+# results, 6 target that builds the start, 7 patch options, 8 ECO settings,
+# 9 netlist whose names and functions the start database holds
+define eco_release
+$(1)-source:
+	python3 scripts/eco_source.py --release $(2) --output $(4)
 
 # Synthesize the changed RTL with the release's settings
-eco-synth: eco-source
-	$(ECO_STAMP) check eco-synth flow/config.mk flow/grade.tcl constraints/wrench_duc_func.sdc \
-	  $(ECO_SOURCE)/design.json $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))') || { \
-	  rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/ihp-sg13g2/wrench_duc/r12 $(ECO_REPORTS) && \
-	  $(ECO_ORFS) VERILOG_FILES="$$(python3 -c 'import json, os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')" synth && \
-	  $(ECO_STAMP) record eco-synth flow/config.mk flow/grade.tcl constraints/wrench_duc_func.sdc \
-	    $(ECO_SOURCE)/design.json $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SOURCE)/design.json"))["files"]))'); }
+$(1)-synth: $(1)-source
+	$$($(1)_STAMP) check eco-synth flow/config.mk flow/grade.tcl constraints/wrench_duc_func.sdc \
+	  $(4)/design.json $$$$(python3 -c 'import json; print(" ".join(json.load(open("$(4)/design.json"))["files"]))') || { \
+	  rm -rf $$(FLOW_WORK)/results/ihp-sg13g2/wrench_duc/$(3) $$(FLOW_WORK)/logs/ihp-sg13g2/wrench_duc/$(3) \
+	    $$(FLOW_WORK)/reports/ihp-sg13g2/wrench_duc/$(3) && \
+	  $$(ORFS) FLOW_VARIANT=$(3) VERILOG_FILES="$$$$(python3 -c 'import json, os; print(" ".join(os.path.abspath(f) for f in json.load(open("$(4)/design.json"))["files"]))')" synth && \
+	  $$($(1)_STAMP) record eco-synth flow/config.mk flow/grade.tcl constraints/wrench_duc_func.sdc \
+	    $(4)/design.json $$$$(python3 -c 'import json; print(" ".join(json.load(open("$(4)/design.json"))["files"]))'); }
 
-# Patch, judge and repair the release 1.1 layout
-ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt \
-	$(ECO_RESULTS)/1_2_yosys.v eco/functional_patch.py eco/patch.tcl eco/repair.tcl eco/route_scope.tcl eco/db_names.tcl \
-	flow/eco.tcl flow/eco_load.tcl flow/fix_wire.tcl flow/trunk_log.tcl
-eco-layout: gds eco-synth
-	$(ECO_STAMP) check eco-layout $(ECO_INPUTS) || { \
-	  rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco_* && \
-	  yosys -q -p "read_liberty -lib $(ECO_LIBS); read_verilog $(FLOW_RESULTS)/1_2_yosys.v; hierarchy -top wrench_duc; write_json $(ECO_RESULTS)/eco_release.json" && \
-	  yosys -q -p "read_liberty -lib $(ECO_LIBS); read_verilog $(ECO_RESULTS)/1_2_yosys.v; hierarchy -top wrench_duc; write_json $(ECO_RESULTS)/eco_changed.json" && \
-	  ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_NAMES=$(ECO_RESULTS)/eco_start_nets.txt openroad -exit -no_splash eco/db_names.tcl && \
-	  python3 eco/functional_patch.py $(ECO_RESULTS)/eco_release.json $(ECO_RESULTS)/eco_changed.json \
-	    $(ECO_RESULTS)/eco_start_nets.txt $(ECO_RESULTS)/eco_patch.json \
-	    --liberty $(word 1,$(ECO_LIBS)) --work $(ECO_RESULTS) && \
-	  $(ECO_ORFS) ECO_START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_PATCH=$(ECO_RESULTS)/eco_patch.json \
-	    ECO_CHAINS=$(FLOW_RESULTS)/scan_chains.txt $(ECO_SPARE_GRID) \
-	    run RUN_SCRIPT=$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=5_eco_patch && \
-	  test -f $(ECO_RESULTS)/5_trunk.odb && \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  { test -f $(ECO_RESULTS)/5_4_eco.odb || \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair; } && \
-	  test -f $(ECO_RESULTS)/5_4_eco.odb && \
-	  cp $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb && \
-	  cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-	  $(ECO_ORFS) do-finish && \
-	  $(ECO_STAMP) record eco-layout $(ECO_INPUTS); }
+# Patch, judge and repair the start layout
+$(1)-layout: $(6) $(1)-synth
+	$$($(1)_STAMP) check eco-layout $$($(1)_INPUTS) || { \
+	  rm -f $$($(1)_DIR)/5_* $$($(1)_DIR)/6_* $$($(1)_DIR)/eco_* && \
+	  yosys -q -p "read_liberty -lib $$(ECO_LIBS); read_verilog $(9); hierarchy -top wrench_duc; write_json $$($(1)_DIR)/eco_release.json" && \
+	  yosys -q -p "read_liberty -lib $$(ECO_LIBS); read_verilog $$($(1)_DIR)/1_2_yosys.v; hierarchy -top wrench_duc; write_json $$($(1)_DIR)/eco_changed.json" && \
+	  ECO_START_ODB=$(5)/6_final.odb ECO_NAMES=$$($(1)_DIR)/eco_start_nets.txt openroad -exit -no_splash eco/db_names.tcl && \
+	  python3 eco/functional_patch.py $$($(1)_DIR)/eco_release.json $$($(1)_DIR)/eco_changed.json \
+	    $$($(1)_DIR)/eco_start_nets.txt $$($(1)_DIR)/eco_patch.json \
+	    --liberty $$(word 1,$$(ECO_LIBS)) --work $$($(1)_DIR) $(7) && \
+	  $$(ORFS) FLOW_VARIANT=$(3) ECO_START_ODB=$(5)/6_final.odb ECO_PATCH=$$($(1)_DIR)/eco_patch.json \
+	    ECO_CHAINS=$(5)/scan_chains.txt $(8) \
+	    run RUN_SCRIPT=$$(CURDIR)/eco/patch.tcl RUN_LOG_NAME_STEM=5_eco_patch && \
+	  test -f $$($(1)_DIR)/5_trunk.odb && \
+	  $$(ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  { test -f $$($(1)_DIR)/5_4_eco.odb || \
+	    $$(ORFS) FLOW_VARIANT=$(3) $(8) run RUN_SCRIPT=$$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair; } && \
+	  test -f $$($(1)_DIR)/5_4_eco.odb && \
+	  cp $$($(1)_DIR)/5_4_eco.odb $$($(1)_DIR)/5_route.odb && \
+	  cp $(5)/5_route.sdc $$($(1)_DIR)/5_route.sdc && \
+	  $$(ORFS) FLOW_VARIANT=$(3) do-finish && \
+	  $$($(1)_STAMP) record eco-layout $$($(1)_INPUTS); }
 
-eco-gds: eco-layout
-	$(ECO_STAMP) check eco-gds $(ECO_RESULTS)/6_final.odb || { \
-	  $(ECO_ORFS) do-gds && \
-	  $(ECO_STAMP) record eco-gds $(ECO_RESULTS)/6_final.odb; }
+$(1)-gds: $(1)-layout
+	$$($(1)_STAMP) check eco-gds $$($(1)_DIR)/6_final.odb || { \
+	  $$(ORFS) FLOW_VARIANT=$(3) do-gds && \
+	  $$($(1)_STAMP) record eco-gds $$($(1)_DIR)/6_final.odb; }
+endef
 
-# Picture of release 1.2's final layout
-picture-route: eco-gds
-	echo "read_db $(ECO_RESULTS)/6_final.odb; write_def $(ECO_RESULTS)/6_final.def" > build/write_def_r12.tcl
-	openroad -exit -no_splash build/write_def_r12.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(ECO_RESULTS)/6_final.def runs/layout_route.png 1200
+# Release 1.2: spectral inversion on release 1.1's layout, with 35 spare groups
+eco_STAMP = ECO_STAMPS=build/flow/stamps_r12 python3 eco/stamps.py
+eco_DIR = $(ECO_RESULTS)
+eco_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/scan_chains.txt \
+	$(ECO_RESULTS)/1_2_yosys.v $(ECO_SCRIPTS)
+$(eval $(call eco_release,eco,1.2,r12,build/eco/src,$(FLOW_RESULTS),gds,,ECO_SPARE_COLUMNS=7 ECO_SPARE_ROWS=5,$(FLOW_RESULTS)/1_2_yosys.v))
 
-# Picture of the cells that the ECO added: copied cells and buffers red,
-# new registers black, spare cells blue, memories grey
+# Release 1.3: link fixes on release 1.2's layout
+# Release 1.2's database holds release 1.1's names outside the cones that its
+# ECO copied, so the patch is made against the final netlist of that database,
+# hashed through buffers and delay cells. Registers that lose their reset keep
+# their place and release names, and the spare groups of release 1.2 stay as
+# they are.
+eco13_STAMP = ECO_STAMPS=build/flow/stamps_r13 python3 eco/stamps.py
+eco13_DIR = $(ECO13_RESULTS)
+eco13_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt \
+	$(ECO_RESULTS)/spare_cells.txt $(ECO13_RESULTS)/1_2_yosys.v $(ECO_SCRIPTS)
+$(eval $(call eco_release,eco13,1.3,r13,build/eco13/src,$(ECO_RESULTS),eco-gds,--pair-by-name --transparent --spares $(ECO_RESULTS)/spare_cells.txt,ECO_SPARE_COLUMNS=0 ECO_SPARE_ROWS=0 ECO_SPARES=$(ECO_RESULTS)/spare_cells.txt ECO_PREFIX=eco13,$(ECO_RESULTS)/6_final.v))
+
+# Picture of release 1.3's final layout
+picture-route: eco13-gds
+	echo "read_db $(ECO13_RESULTS)/6_final.odb; write_def $(ECO13_RESULTS)/6_final.def" > build/write_def_r13.tcl
+	openroad -exit -no_splash build/write_def_r13.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO13_RESULTS)/6_final.def runs/layout_route.png 1200
+
+# Picture of the cells that release 1.2's ECO added: copied cells and buffers
+# red, new registers black, spare cells blue, memories grey
 picture-eco: eco-gds
 	ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_BOXES=build/eco_boxes.txt \
 	  ECO_REGISTERS='lane_invert*,u_apb_regs/ctrl*6*,u_apb_regs/ctrl*7*,u_config_sync/held_ctrl*6*,u_config_sync/held_ctrl*7*,u_config_sync/ch_invert*' \
 	  openroad -exit -no_splash scripts/eco_picture.tcl
 	$(PYTHON_EXE) scripts/eco_picture.py build/eco_boxes.txt runs/025_eco_cells.png 1200
 
+# Picture of the cells that release 1.3's ECO added or changed: copied cells
+# and ties red, new registers and registers that lost their reset black
+picture-eco13: eco13-gds
+	ECO_ODB=$(ECO13_RESULTS)/6_final.odb ECO_BOXES=build/eco13_boxes.txt ECO_CELLS='eco13_*' \
+	  ECO_REGISTERS='u_rx_release/ready_previous*,u_rx_lane*/buf_write_*,u_rx_lane*/frame_count*' \
+	  openroad -exit -no_splash scripts/eco_picture.tcl
+	$(PYTHON_EXE) scripts/eco_picture.py build/eco13_boxes.txt runs/027_eco_cells.png 1200
+
 # Map of the spare cell groups for the integration notes
-spare-map: eco-gds
-	SPARE_ODB=$(ECO_RESULTS)/6_final.odb SPARE_MAP=doc/spare_map.rst \
-	  SPARE_LABEL="release 1.2's final database (6_final.odb of flow variant r12)" \
+spare-map: eco13-gds
+	SPARE_ODB=$(ECO13_RESULTS)/6_final.odb SPARE_MAP=doc/spare_map.rst \
+	  SPARE_LABEL="release 1.3's final database (6_final.odb of flow variant r13)" \
 	  openroad -exit -no_splash -threads 2 scripts/spare_map.tcl
 
 # Compare release 1.1's databases with those of its release run
@@ -179,10 +212,17 @@ release-1.1-hashes:
 release-1.2-hashes:
 	cd $(ECO_RESULTS) && sha256sum -c $(CURDIR)/runs/release_1_2.sha256
 
+# Compare release 1.3's netlists and databases with those of its release run
+release-1.3-hashes:
+	cd $(ECO13_RESULTS) && sha256sum -c $(CURDIR)/runs/release_1_3.sha256
+
 # Sign off the routed layout
 # The configuration reads the flow's netlist, database and GDS, so the whole
 # flow runs first. The project's own scripts follow the command.
-signoff: eco-gds
+signoff: eco13-gds
+	scripts/signoff_all.sh 1.3
+
+signoff-1.2: eco-gds
 	scripts/signoff_all.sh 1.2
 
 signoff-1.1: gds
@@ -235,6 +275,14 @@ clock-transitions: final
 # Report the derates as read in each mode
 derate-report: place
 	REPORT_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash -threads 4 scripts/derate_report.tcl
+
+# Hold the lane buffers' write port to registers without an asynchronous clear
+buffer-write-check: eco13-synth
+	REPORT_NETLIST=$(ECO13_RESULTS)/1_2_yosys.v openroad -exit -no_splash -threads 4 scripts/buffer_write_check.tcl
+
+# Measure the release rule's window at every sign-off corner
+release-window: eco13-gds
+	REPORT_ODB=$(ECO13_RESULTS)/6_final.odb scripts/release_window.sh
 
 cell-count: synth
 	python3 scripts/cell_count.py $(FLOW_WORK)/reports/ihp-sg13g2/wrench_duc/base/synth_stat.txt

@@ -529,8 +529,9 @@ c_R + 5, so the earliest release is c_R + 6 (``RELEASE_MARGIN``). The
 receive timing cycle by cycle and the free window of 1.5 ns around the rx edge
 that samples the later /R/ are given in the Wrench-DUC interface
 specification, section Release rule. The window is planned from the clock
-arrivals at the ready flip-flops and the first synchronizer stages, and the
-routed design's timing confirms it. A lane that
+arrivals at the ready flip-flops and the first synchronizer stages, and
+``make release-window`` measures it on the final database at each sign-off
+corner. A lane that
 shows ready alone for 192 cycles restarts the receive link with a drift event
 on that lane. This keeps the earlier lane's writer at most about 230 entries
 ahead of the reader at the release at K = 32, inside the 256 entries.
@@ -863,6 +864,18 @@ sources. The ECO stage then runs these steps:
    unchanged, wire for wire.
 #. The ECO stage of the flow judges timing and repairs hold and setup, with
    the same hold target and routing scope.
+
+Release 1.3 ECO
+~~~~~~~~~~~~~~~
+
+Release 1.3 is made in the same way on release 1.2's final database, with
+the patches of both releases applied to release 1.1's sources. Three things
+differ. A register that keeps its signal but loses its asynchronous clear
+comes back from synthesis under another name, so a changed register of the
+same unit, signal and master keeps its release name, place and chain
+position, and only its changed pins move. Each pin that the new netlist ties
+gets a tie cell of its own. Release 1.2's spare groups stay as they are and
+no new ones are added. The ECO's cells and nets are named ``eco13_*``.
 
 Spare cells
 ~~~~~~~~~~~

@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import re
 import json
 import sys
 
@@ -12,10 +13,17 @@ SEQUENTIAL_PREFIXES = ("sg13g2_dfrbp", "sg13g2_sdfrbp", "sg13g2_dfrbpq", "sg13g2
                        "sg13g2_dll", "sg13g2_lgcp", "sg13g2_slgcp", "sg13g2_sdfbbp", "sg13g2_dfbbp", "RM_IHPSG13")
 TIE_CELLS = {"sg13g2_tiehi": ("L_HI", "1"), "sg13g2_tielo": ("L_LO", "0")}
 CLOCK_PINS = {"CLK", "A_CLK", "B_CLK"}
+BUFFER_CELLS = re.compile(r"sg13g2_(buf_[0-9]+|dlygate[0-9a-z]+_[0-9]+)$")
 
 
 def sequential(cell_type):
     return cell_type.startswith(SEQUENTIAL_PREFIXES)
+
+
+def register_kind(cell_type):
+    """A register's cell family: a scan flop counts as the flop it replaced, at any drive"""
+    kind = re.sub(r"_[0-9]+$", "", cell_type)
+    return kind.replace("sg13g2_sdf", "sg13g2_df", 1) if kind.startswith("sg13g2_sdf") else kind
 
 
 def db_escape(local):
@@ -116,8 +124,9 @@ class Netlist:
 class Signatures:
     """Structural hash of each net's fan-in cone, ending at registers, ports and constants"""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, transparent=False):
         self.netlist = netlist
+        self.transparent = transparent
         self.memo = {}
 
     def of(self, net):
@@ -138,12 +147,47 @@ class Signatures:
                 text = "CONST" + TIE_CELLS[base][1]
             elif sequential(cell_type):
                 text = f"REG:{cell}:{pin}"
+            elif self.transparent and BUFFER_CELLS.match(cell_type):
+                self.memo[net] = self.of(pins["A"])
+                return self.memo[net]
             else:
                 inputs = ",".join(f"{p}={self.of(pins[p])}" for p in sorted(pins) if directions[p] == "input")
                 text = f"GATE:{cell_type}:{pin}({inputs})"
         digest = hashlib.sha1(text.encode()).hexdigest()
         self.memo[net] = digest
         return digest
+
+
+def pair_by_name(old, new):
+    """Give each register that only changed its kind its release name
+
+    Yosys names a register after its signal and its cell kind, so a register
+    that loses its reset or enable comes back under another name. A register
+    of the changed netlist takes the name of the release register of the same
+    unit, signal and master, where exactly one of each is left unmatched.
+    """
+    def base(cell):
+        return cell.split("$", 1)[0]
+
+    new_only = {}
+    old_only = {}
+    for cell, (cell_type, pins, directions) in new.cells.items():
+        if sequential(cell_type) and cell not in old.cells and "$" in cell:
+            new_only.setdefault((base(cell), register_kind(cell_type)), []).append(cell)
+    for cell, (cell_type, pins, directions) in old.cells.items():
+        if sequential(cell_type) and cell not in new.cells and "$" in cell:
+            old_only.setdefault((base(cell), register_kind(cell_type)), []).append(cell)
+    renamed = {}
+    for key, cells in sorted(new_only.items()):
+        if len(cells) == 1 and len(old_only.get(key, [])) == 1:
+            renamed[cells[0]] = old_only[key][0]
+    for new_cell, old_cell in sorted(renamed.items()):
+        new.cells[old_cell] = new.cells.pop(new_cell)
+        print(f"functional_patch:   {new_cell} keeps the release's name {old_cell}")
+    for net, driver in new.drivers.items():
+        if driver[0] in renamed:
+            new.drivers[net] = (renamed[driver[0]], driver[1])
+    return renamed
 
 
 def endpoints(netlist):
@@ -368,13 +412,21 @@ def main():
     parser.add_argument("--top", default="wrench_duc")
     parser.add_argument("--liberty", required=True, help="cell Liberty with functions, for the proof")
     parser.add_argument("--work", required=True, help="folder for the proof's files")
+    parser.add_argument("--spares", help="spare cells of the start layout, one a line, which the patch leaves alone")
+    parser.add_argument("--transparent", action="store_true",
+                        help="hash through buffers and delay cells, for a release netlist taken from a layout")
+    parser.add_argument("--pair-by-name", action="store_true",
+                        help="keep a register that changed only its kind under its release name")
     arguments = parser.parse_args()
 
     print("functional_patch: reading the netlists")
     old = Netlist(arguments.old, arguments.top)
     new = Netlist(arguments.new, arguments.top)
-    old_signatures = Signatures(old)
-    new_signatures = Signatures(new)
+    if arguments.pair_by_name:
+        renamed = pair_by_name(old, new)
+        print(f"functional_patch: {len(renamed)} registers of a changed kind keep their release names")
+    old_signatures = Signatures(old, arguments.transparent)
+    new_signatures = Signatures(new, arguments.transparent)
     with open(arguments.database_names) as handle:
         database_nets = set(line.rstrip("\n") for line in handle)
 
@@ -391,7 +443,12 @@ def main():
     old_endpoints = endpoints(old)
     new_endpoints = endpoints(new)
     new_only = sorted({cell for cell, pin in new_endpoints if cell != "PORT" and cell not in old.cells})
-    old_only = sorted({cell for cell, pin in old_endpoints if cell != "PORT" and cell not in new.cells})
+    spares = set()
+    if arguments.spares:
+        with open(arguments.spares) as handle:
+            spares = {db_escape(line.split()[0]) for line in handle if line.strip()}
+    old_only = sorted({cell for cell, pin in old_endpoints
+                       if cell != "PORT" and cell not in new.cells and cell not in spares})
     suspects = []
     for key, net in sorted(new_endpoints.items()):
         cell, pin = key
@@ -409,7 +466,7 @@ def main():
         for old_cell in old_only:
             if new_cell.split("/")[0] != old_cell.split("/")[0]:
                 continue
-            if new.cells[new_cell][0] != old.cells[old_cell][0]:
+            if register_kind(new.cells[new_cell][0]) != register_kind(old.cells[old_cell][0]):
                 continue
             for pin, direction in new.cells[new_cell][2].items():
                 if direction == "input" and pin not in CLOCK_PINS:
@@ -553,10 +610,23 @@ def main():
     nets = {}
     ties = set()
 
+    def tie_of(net):
+        driver = new.drivers.get(net)
+        if driver is None or driver[0] == "PORT":
+            return None
+        cell_type = new.cells[driver[0]][0]
+        return TIE_CELLS.get(cell_type, TIE_CELLS.get(cell_type.rsplit("_", 1)[0]))
+
+    # Give each tied pin a tie cell of its own, as the flow does, rather than
+    # a release tie net that another unit's pins share
     def resolve(net):
         if isinstance(net, str):
             ties.add(net[-1])
             return {"tie": net[-1]}
+        tie = tie_of(net)
+        if tie is not None:
+            ties.add(tie[1])
+            return {"tie": tie[1]}
         if net in proven_names:
             return {"net": proven_names[net]}
         signature = new_signatures.of(net)
@@ -571,10 +641,6 @@ def main():
             return {"port": driver[1]}
         cell, pin = driver
         cell_type, pins, directions = new.cells[cell]
-        base = cell_type.rsplit("_", 1)[0]
-        if base in TIE_CELLS:
-            ties.add(TIE_CELLS[base][1])
-            return {"tie": TIE_CELLS[base][1]}
         if sequential(cell_type):
             if cell in new_registers:
                 nets[net] = {"new": f"{cell}/{pin}"}

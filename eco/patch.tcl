@@ -1,4 +1,4 @@
-# Functional ECO on the release 1.1 layout
+# Functional ECO on a released layout
 
 package require json
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -8,6 +8,9 @@ set trunk_stage eco_patch
 set trunk_report [open $::env(REPORTS_DIR)/eco_patch.rpt w]
 source $flow_dir/trunk_log.tcl
 source [file join [file dirname [info script]] route_scope.tcl]
+
+# Name the cells and nets that this ECO adds apart from an earlier ECO's
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
 
 # Read the release database
 source $::env(PLATFORM_TCL)
@@ -138,8 +141,8 @@ proc patch_net {reference} {
     incr ::tie_count
     set value [dict get $reference tie]
     set master [find_master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
-    set tie [odb::dbInst_create $::block $master eco_tie_$::tie_count]
-    set net [odb::dbNet_create $::block eco_tie_net_$::tie_count]
+    set tie [odb::dbInst_create $::block $master ${::prefix}_tie_$::tie_count]
+    set net [odb::dbNet_create $::block ${::prefix}_tie_net_$::tie_count]
     [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
     lappend ::tie_cells $tie
     return $net
@@ -147,7 +150,7 @@ proc patch_net {reference} {
   set key [dict get $reference new]
   if {![dict exists $::new_nets $key]} {
     incr ::net_count
-    dict set ::new_nets $key [odb::dbNet_create $::block eco_net_$::net_count]
+    dict set ::new_nets $key [odb::dbNet_create $::block ${::prefix}_net_$::net_count]
   }
   return [dict get $::new_nets $key]
 }
@@ -176,7 +179,7 @@ set patch_cells {}
 set cell_count 0
 foreach entry [dict get $patch cells] {
   incr cell_count
-  set inst [odb::dbInst_create $block [find_master [dict get $entry master]] eco_cell_$cell_count]
+  set inst [odb::dbInst_create $block [find_master [dict get $entry master]] ${prefix}_cell_$cell_count]
   dict for {pin reference} [dict get $entry pins] {
     [$inst findITerm $pin] connect [patch_net $reference]
   }
@@ -294,12 +297,15 @@ foreach net [$block getNets] {
   }
   set queue [concat [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $new_loads] $old_loads]
   set count [llength $loads]
+  if {$count > 64} {
+    error "eco_patch: [$net getName] has $count loads, [llength $new_loads] of them new, more than one level of buffers can serve"
+  }
   while {$count > 8} {
     set group [lrange $queue 0 7]
     set queue [lrange $queue 8 end]
     incr fanout_count
-    set buffer [odb::dbInst_create $block [find_master sg13g2_buf_2] eco_fanout_$fanout_count]
-    set buffer_net [odb::dbNet_create $block eco_fanout_net_$fanout_count]
+    set buffer [odb::dbInst_create $block [find_master sg13g2_buf_2] ${prefix}_fanout_$fanout_count]
+    set buffer_net [odb::dbNet_create $block ${prefix}_fanout_net_$fanout_count]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffer_net
     foreach iterm $group {
@@ -616,11 +622,25 @@ set spare_masters {inverter sg13g2_inv_1 buffer sg13g2_buf_1 nand sg13g2_nand2_1
 set spare_columns $::env(ECO_SPARE_COLUMNS)
 set spare_rows $::env(ECO_SPARE_ROWS)
 set core [$block getCoreArea]
-set pitch_x [expr {([$core xMax] - [$core xMin]) / $spare_columns}]
-set pitch_y [expr {([$core yMax] - [$core yMin]) / $spare_rows}]
 set spare_cells {}
+
+# Keep the groups of an earlier ECO, which the start database holds
+if {[info exists ::env(ECO_SPARES)]} {
+  set handle [open $::env(ECO_SPARES)]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    set inst [$block findInst [lindex $line 0]]
+    if {$inst eq "NULL"} {
+      error "eco_patch: no spare cell [lindex $line 0] in the database"
+    }
+    lappend spare_cells $inst
+  }
+  close $handle
+  note "[llength $spare_cells] spare cells of the start database kept"
+}
 for {set row 0} {$row < $spare_rows} {incr row} {
   for {set column 0} {$column < $spare_columns} {incr column} {
+    set pitch_x [expr {([$core xMax] - [$core xMin]) / $spare_columns}]
+    set pitch_y [expr {([$core yMax] - [$core yMin]) / $spare_rows}]
     set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
     set y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
 
@@ -660,7 +680,7 @@ foreach inst $spare_cells {
   puts $handle "[$inst getName] [[$inst getMaster] getName]"
 }
 close $handle
-note "[llength $spare_cells] spare cells in [expr {$spare_rows * $spare_columns}] groups, pitch [format %.1f [expr {$pitch_x / $dbu}]] x [format %.1f [expr {$pitch_y / $dbu}]] um"
+note "[llength $spare_cells] spare cells in all, [expr {$spare_rows * $spare_columns}] groups added"
 
 # Legalize with every start cell locked
 global_connect

@@ -38,31 +38,55 @@ foreach inst [$eco_block getInsts] {
 # patch routed lack (RSZ-0074 in the ECO's trials, also after a global route
 # of every net).
 global_route -start_incremental
-if {$slews > 0 || $loads > 0} {
-  repair_design -slew_margin 0 -cap_margin 0 -verbose
-}
-# Only the ECO's own cells are sized: a resized release cell can move in
-# legalization, and [frozen] placement allows no release cell to move
+
+# Hold the release's cells at their size, and its nets unbuffered
+# A resized release cell can move in legalization, and [frozen] placement
+# allows no release cell to move, so only the ECO's own cells are sized and
+# only the nets that they drive are buffered. The release's nets keep the
+# fanout that sign-off passed, scan enables included.
 set setup_target 0.12
-if {$setup < 0.1} {
-  set held_cells {}
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
+set held_cells {}
+set held_nets {}
+if {$slews > 0 || $loads > 0 || $setup < 0.1} {
   foreach inst [$eco_block getInsts] {
-    if {![string match eco* [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {![string match $prefix* [$inst getName]] && ![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held_cells $inst
     }
   }
-  note "[llength $held_cells] release cells held at their size"
-  repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -skip_buffering -verbose
-  foreach inst $held_cells {
-    $inst setDoNotTouch 0
+  foreach net [$eco_block getNets] {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {($driver eq "NULL" || ![string match $prefix* [$driver getName]]) && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
   }
+  note "[llength $held_cells] release cells held at their size, [llength $held_nets] release nets unbuffered"
+}
+if {$slews > 0 || $loads > 0} {
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
+}
+if {$setup < 0.1} {
+  repair_timing -setup -setup_margin $setup_target -skip_buffer_removal -skip_buffering -verbose
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 
 # Give every endpoint the hold target
 # As in the release's ECO, a delay cell goes in front of each endpoint
 # under the target, beside its cell, for up to three rounds.
 set hold_cell sg13g2_dlygate4sd1_1
+set hold_prefix [expr {[info exists ::env(ECO_PREFIX)] ? "$::env(ECO_PREFIX)_hold" : "eco12_hold"}]
 set hold_added 0
 for {set round 1} {$round <= 3} {incr round} {
   set short {}
@@ -82,10 +106,10 @@ for {set round 1} {$round <= 3} {incr round} {
     set iterm [sta::sta_to_db_pin $pin]
     set location [[$iterm getInst] getLocation]
     incr hold_added
-    note "  hold cell eco12_hold_$hold_added at [get_full_name $pin]"
+    note "  hold cell ${hold_prefix}_$hold_added at [get_full_name $pin]"
     insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list \
       [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-      -buffer_name eco12_hold_$hold_added -net_name eco12_hold_net_$hold_added
+      -buffer_name ${hold_prefix}_$hold_added -net_name ${hold_prefix}_net_$hold_added
   }
 }
 note "$hold_added delay cells added for hold"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of where the release 1.2 ECO put its cells
+"""Picture of where an ECO put its cells
 
 Reads the boxes that eco_picture.tcl writes and draws them over the die:
 memories grey, cells copied or added by the ECO red, new registers black

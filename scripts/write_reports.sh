@@ -3,8 +3,8 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
-results=${REPORT_RESULTS:-build/flow/results/ihp-sg13g2/wrench_duc/r12}
-signoff=${REPORT_SIGNOFF:-build/signoff/wrench_duc-r12}
+results=${REPORT_RESULTS:-build/flow/results/ihp-sg13g2/wrench_duc/r13}
+signoff=${REPORT_SIGNOFF:-build/signoff/wrench_duc-r13}
 reports=build/reports
 corners="slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 failures=()

@@ -3,8 +3,8 @@
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
-results=${VIEW_RESULTS:-build/flow/results/ihp-sg13g2/wrench_duc/r12}
-signoff=${VIEW_SIGNOFF:-build/signoff/wrench_duc-r12}
+results=${VIEW_RESULTS:-build/flow/results/ihp-sg13g2/wrench_duc/r13}
+signoff=${VIEW_SIGNOFF:-build/signoff/wrench_duc-r13}
 parasitics=$signoff/parasitics
 views=build/views
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
