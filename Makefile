@@ -168,7 +168,7 @@ eco13_STAMP = ECO_STAMPS=build/flow/stamps_r13 python3 eco/stamps.py
 eco13_DIR = $(ECO13_RESULTS)
 eco13_INPUTS = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt \
 	$(ECO_RESULTS)/spare_cells.txt $(ECO13_RESULTS)/1_2_yosys.v $(ECO_SCRIPTS)
-$(eval $(call eco_release,eco13,1.3,r13,build/eco13/src,$(ECO_RESULTS),eco-gds,--pair-by-name --transparent --spares $(ECO_RESULTS)/spare_cells.txt,ECO_SPARE_COLUMNS=0 ECO_SPARE_ROWS=0 ECO_SPARES=$(ECO_RESULTS)/spare_cells.txt ECO_PREFIX=eco13,$(ECO_RESULTS)/6_final.v))
+$(eval $(call eco_release,eco13,1.3,r13,build/eco13/src,$(ECO_RESULTS),eco-gds,--pair-by-name --transparent --spares $(ECO_RESULTS)/spare_cells.txt --inserted 'scan_out*',ECO_SPARE_COLUMNS=0 ECO_SPARE_ROWS=0 ECO_SPARES=$(ECO_RESULTS)/spare_cells.txt ECO_PREFIX=eco13,$(ECO_RESULTS)/6_final.v))
 
 # Picture of release 1.3's final layout
 picture-route: eco13-gds

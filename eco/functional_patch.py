@@ -2,6 +2,7 @@
 """Functional patch between two synthesized netlists"""
 
 import argparse
+import fnmatch
 import hashlib
 import re
 import json
@@ -412,6 +413,8 @@ def main():
     parser.add_argument("--top", default="wrench_duc")
     parser.add_argument("--liberty", required=True, help="cell Liberty with functions, for the proof")
     parser.add_argument("--work", required=True, help="folder for the proof's files")
+    parser.add_argument("--inserted", nargs="*", default=[],
+                        help="output ports that the layout drives and the RTL only declares, such as scan outputs")
     parser.add_argument("--spares", help="spare cells of the start layout, one a line, which the patch leaves alone")
     parser.add_argument("--transparent", action="store_true",
                         help="hash through buffers and delay cells, for a release netlist taken from a layout")
@@ -442,6 +445,9 @@ def main():
     # Compare the endpoints by structure
     old_endpoints = endpoints(old)
     new_endpoints = endpoints(new)
+    for key in [key for key in new_endpoints if key[0] == "PORT"
+                and any(fnmatch.fnmatchcase(key[1], pattern) for pattern in arguments.inserted)]:
+        del new_endpoints[key]
     new_only = sorted({cell for cell, pin in new_endpoints if cell != "PORT" and cell not in old.cells})
     spares = set()
     if arguments.spares:
