@@ -190,7 +190,7 @@ picture-eco13: eco13-gds
 	ECO_ODB=$(ECO13_RESULTS)/6_final.odb ECO_BOXES=build/eco13_boxes.txt ECO_CELLS='eco13_*' \
 	  ECO_REGISTERS='u_rx_release/ready_previous*,u_rx_lane*/buf_write_*,u_rx_lane*/frame_count*' \
 	  openroad -exit -no_splash scripts/eco_picture.tcl
-	$(PYTHON_EXE) scripts/eco_picture.py build/eco13_boxes.txt runs/027_eco_cells.png 1200
+	$(PYTHON_EXE) scripts/eco_picture.py build/eco13_boxes.txt runs/028_eco_cells.png 1200
 
 # Map of the spare cell groups for the integration notes
 spare-map: eco13-gds
