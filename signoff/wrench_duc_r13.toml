@@ -138,4 +138,4 @@ fails = "bench"
 name = "buffer_reset"
 patch = "tests/faults/r13_buffer_reset.patch"
 command = "make --no-print-directory buffer-write-check"
-says = "with an asynchronous clear"
+says = "and its RESET_B comes from"
