@@ -30,6 +30,9 @@ hand-off. Flow results go to ``build/flow``, sign-off results to
    * - ``make final``, ``make gds``
      - the final stage and the GDS
    * - ``make signoff``
+     - release 1.3: the whole flow, both ECO stages, the sign-off command on
+       ``signoff/wrench_duc_r13.toml`` and the project's scripts
+   * - ``make signoff-1.2``
      - release 1.2: the whole flow, the ECO stage on release 1.1's final
        database, the sign-off command on ``signoff/wrench_duc_r12.toml`` and
        the project's scripts
@@ -44,23 +47,32 @@ hand-off. Flow results go to ``build/flow``, sign-off results to
      - compares release 1.2's synthesized netlist, patch, databases and final
        netlist with the hashes of its release run 025
        (``runs/release_1_2.sha256``)
-   * - ``make eco-source``
-     - release 1.2's sources in ``build/eco/src``: release 1.1's RTL, bench,
-       tests and model with the patches of ``eco/`` applied in name order
-   * - ``make eco-synth``
-     - synthesis of release 1.2's RTL with release 1.1's settings (flow
-       variant ``r12``)
+   * - ``make release-1.3-hashes``
+     - compares release 1.3's patch, databases and final netlist with the
+       hashes of its release run 028 (``runs/release_1_3.sha256``)
+   * - ``make eco-source``, ``make eco13-source``
+     - release 1.2's sources in ``build/eco/src`` and release 1.3's in
+       ``build/eco13/src``: release 1.1's RTL, bench, tests and model with
+       the release's patches of ``eco/`` applied in name order
+   * - ``make eco-synth``, ``make eco13-synth``
+     - synthesis of release 1.2's or 1.3's RTL with release 1.1's settings
+       (flow variants ``r12`` and ``r13``)
    * - ``make eco-layout``, ``make eco-gds``
-     - the ECO stage: functional diff, patch, spare cells, routing of the
-       changed nets, judgement and repair, final stage, and its GDS
-   * - ``make picture-route``, ``make picture-eco``
-     - pictures of release 1.2's final layout (``runs/layout_route.png``)
-       and of the cells that its ECO added (``runs/025_eco_cells.png``)
+     - release 1.2's ECO stage on release 1.1's final database: functional
+       diff, patch, spare cells, routing of the changed nets, judgement and
+       repair, final stage, and its GDS
+   * - ``make eco13-layout``, ``make eco13-gds``
+     - release 1.3's ECO stage on release 1.2's final database, in the same
+       steps without new spare cells
+   * - ``make picture-route``, ``make picture-eco13``, ``make picture-eco``
+     - pictures of release 1.3's final layout (``runs/layout_route.png``),
+       of the cells that its ECO added or changed (``runs/028_eco_cells.png``)
+       and of those that release 1.2's ECO added (``runs/025_eco_cells.png``)
    * - ``make spare-map``
      - writes ``doc/spare_map.rst``, the map of the spare cell groups, from
-       release 1.2's final database (``scripts/spare_map.tcl``)
+       release 1.3's final database (``scripts/spare_map.tcl``)
    * - ``make views``
-     - the hand-off views of release 1.2 from its final database and the
+     - the hand-off views of release 1.3 from its final database and the
        sign-off extraction
    * - ``make reports``
      - the timing, port budget, IR drop and trunk reports
@@ -73,6 +85,12 @@ hand-off. Flow results go to ``build/flow``, sign-off results to
      - fails the placed database on constraint, macro or supply faults
    * - ``make fourstate``, ``make scan-shift``
      - the four-state start-up run and the scan shift simulation
+   * - ``make buffer-write-check``
+     - holds the registers that drive the lane buffers' write port of release
+       1.3's synthesized netlist to no asynchronous clear
+   * - ``make release-window``
+     - the release rule's window at each sign-off corner on release 1.3's
+       final database, from the flow's extraction
    * - ``make trunk-report``, ``make clock-transitions``,
        ``make derate-report``, ``make cell-count``
      - one of the project's scripts on its own
