@@ -302,7 +302,7 @@ Runs
      - 0 router markers, 0 drc markers
      - as run 025
    * - 027 release 1.3 ECO trials on release 1.2's final database: fanout loop on a shared tie net, repair of release nets, a patch made against the synthesized netlist of release 1.2 that failed equiv and gatesim, the patch against the final netlist, and a sign-off trial
-     - 2437313 to 838dce0 (working build)
+     - uncommitted states up to 838dce0 (working build)
      - ECO stage; sign-off on trials 4 and 7
      - +0.103 (trials 3 to 7)
      - not read
