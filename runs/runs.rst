@@ -310,3 +310,12 @@ Runs
      - 0
      - 0 router markers in every trial that routed
      - 329 to 354 cells copied
+   * - 028 release 1.3: ``make signoff`` in a fresh clone at 838dce0 (SIGNOFF PASS, 30 checks; 11 of 11 checks of signoff_all.sh), with release 1.1's and 1.2's hashes, views, reports and view timing
+     - 838dce0
+     - full sign-off
+     - +0.103
+     - 0
+     - +0.079 (fast), +0.162 (typical), +0.297 (slow)
+     - 0
+     - 0 router markers, 0 drc markers
+     - 2,206,891 um2 die; 477 cells added, 293 removed, 0 moved
