@@ -13,12 +13,14 @@ review.
 Testbench runs are named by their plusarg, for example ``+test=ilas``. A
 finding is closed when its covering run passes. R12 is closed by the full
 sign-off of run 008 and again by runs 012, 014 (release 1.0) and 023
-(release 1.1). R11 is closed by run 023 (release 1.1): the trunk report
-finds all 78,692 um of trunk away from pin access on Metal4 and Metal5 at
-0.40 um, the nets through clock gates included, after the trunk stage that
-routes every trunk again on Metal4 and Metal5 with its wide segments seen at
-full width by the router and its checker (runs/022_trunk_attempt3.rst).
-Release 1.0 had left 1,057 um of trunk off those layers.
+(release 1.1). R11 is closed by run 028 (release 1.3): the trunk report
+walks all 351 nets that carry the trunk rule, the nets through clock gates
+and the one that carries an antenna diode included, and finds all of their
+length away from pin access on Metal4 and Metal5 at 0.40 um, after the trunk
+stage that routes every trunk again on Metal4 and Metal5 with its wide
+segments seen at full width by the router and its checker
+(runs/022_trunk_attempt3.rst). Release 1.0 had left 1,057 um of trunk off
+those layers.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +63,11 @@ Release 1.0 had left 1,057 um of trunk off those layers.
        samples that /R/. In that free window the release may move one release
        point either way. The testbench keeps its ILAS out of it.
      - ``test=phase``, with the ``rx_clk`` phase swept over one period outside
-       the free window at two RBD values, latency equal in all.
+       the free window at two RBD values, latency equal in all. The window
+       on the final database is measured by ``make release-window`` at each
+       sign-off corner and checked in every release 1.3 sign-off; in run 028
+       it reaches 0.806 ns before the rx edge at the slow corner and not past
+       it.
    * - R4
      - A SYSREF at cycle 1,000 moves the LMFC edges by 11 cycles, and a core
        reset alone restarts the LMFC 9 cycles off. Reads go on from the old
@@ -143,15 +149,16 @@ Release 1.0 had left 1,057 um of trunk off those layers.
      - Trunk rule and the Metal4 to Metal5 range on all three clocks. The
        trunk report covers every root.
      - Trunk report after detailed routing, with zero length off Metal4 and
-       Metal5 at the double rule for each clock. Closed: 0 of 78,692 um off
-       Metal4 and Metal5 in run 023 (release 1.1), with sign-off's routing,
-       drc and lvs passing. Release 1.0 (run 014) left 1,057 of 75,954 um
+       Metal5 at the double rule for each clock. Closed: 0 um off Metal4 and
+       Metal5 over all 351 trunk nets in run 028 (release 1.3); run 023
+       (release 1.1) found 0 of 78,692 um with one net, which carries an
+       antenna diode, left out of the count. Sign-off's routing, drc and
+       lvs pass in both. Release 1.0 (run 014) left 1,057 of 75,954 um
        off them; the trunk stage's earlier versions left shorts (run 016)
        and 27 Metal4 spacing errors at wide trunk wires (run 020). The
-       trunks' spacing of 0.42 um is not checked by the report: a scratch
-       measurement in run 023 found every trunk shape on Metal4 and Metal5
-       at least 0.42 um from other nets, but for one via stack at a leaf
-       buffer's pin.
+       report also measures the trunks' spacing of 0.42 um: off pin access
+       every trunk shape is at least 0.42 um from other nets, and the pairs
+       below it are via stacks at leaf buffers' pins (0.275 um, run 028).
    * - R12
      - After stitching, ``scan_out`` is a functional flip-flop's output that
        toggles in ``func`` with no output delay, so the constrained check

@@ -10,13 +10,14 @@ feed it, time it and bring it up. The behaviour at the ports is given in the
 Wrench-DUC interface specification, and the derivation of sizes and budgets in
 the Wrench-DUC specification and plan.
 
-The block's current release is 1.2, release 1.1's layout with spectral
-inversion added by an ECO (section Release 1.2). The figures that depend on
-the layout are measured on release 1.2 in run 025, a clean ``make signoff``
-of commit b60f97f, where the text names run 025; the others are measured on
-release 1.1 in run 023 (commit 0be5955), whose ports, pins, outline, grid
-and clock trees release 1.2 keeps. The views listed below are written by
-``make views`` from release 1.2's final database.
+The block's current release is 1.3, release 1.2's layout with four link
+faults mended by an ECO (section Release 1.3); release 1.2 added spectral
+inversion to release 1.1 in the same way (section Release 1.2). The figures
+of release 1.3 are measured in run 028, a clean ``make signoff``, where the
+text names run 028; others are measured on release 1.2 in run 025 or on
+release 1.1 in run 023 (commit 0be5955), whose ports, pins, outline, grid and
+clock trees both later releases keep. The views listed below are written by
+``make views`` from release 1.3's final database.
 
 Pins and edges
 --------------
@@ -119,22 +120,22 @@ hold checks at the block need it from your wires.
      - Shortest insertion delay, rise / fall (ns)
      - Longest insertion delay, rise / fall (ns)
    * - ``core_clk``
-     - 2.032 / 2.008
+     - 2.032 / 2.009
      - 2.381 / 2.470
    * - ``rx_clk``
      - 1.017 / 0.965
-     - 1.204 / 1.260
+     - 1.203 / 1.259
    * - ``apb_pclk``
      - 0.869 / 0.838
      - 0.952 / 0.919
 
 The figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
-of the slow corner's Liberty view of release 1.2 (run 025), written from the
+of the slow corner's Liberty view of release 1.3 (run 028), written from the
 platform's cell Liberty that the flow and sign-off read. The Liberty view of
 each corner carries that corner's values: ``core_clk`` 1.285 to 1.641 ns at
-the typical corner and 0.874 to 1.155 ns at the fast corner. Release 1.1's
-views (run 023) differ by at most 2 ps; the ECO hung its eight new flops on
-existing leaves of the trees.
+the typical corner and 0.874 to 1.155 ns at the fast corner. The views of
+releases 1.1 and 1.2 (runs 023 and 025) differ by at most 2 ps; the ECOs hung
+their new flops on existing leaves of the trees.
 
 Power
 -----
@@ -172,10 +173,11 @@ IR-drop share
 
 The block's own static drop is within 3% of the supply on each rail, measured
 from the feed points to the cells and macros at the workload's power. The
-planned drop is under 2 mV. Run 025 (release 1.2) measured 2.335 mV (0.19%) on
-``VDD`` and 1.205 mV (0.10%) on ``VSS`` at 126.5 mW, the typical-corner power of
+planned drop is under 2 mV. Run 028 (release 1.3) measured 2.335 mV (0.19%) on
+``VDD`` and 1.21 mV (0.10%) on ``VSS`` at 126.6 mW, the typical-corner power of
 the testbench's workload run, fed at the 270 ``VDD`` and 280 ``VSS`` points
-above; run 023 (release 1.1) measured 2.34 and 1.21 mV at 126.1 mW.
+above; runs 025 (release 1.2) and 023 (release 1.1) measured the same drops
+at 126.5 and 126.1 mW.
 The drops of the levels add, so the drop of your grid from the pads to the
 feed points comes on top of the block's. Your own grid must therefore stay
 within your chip limit less 3% at the feed points. With a chip limit of 5%,
@@ -226,14 +228,14 @@ the routed block first.
 The views are wrench_duc.gds, wrench_duc.v, wrench_duc.lef,
 wrench_duc_slow.lib, wrench_duc_typ.lib, wrench_duc_fast.lib, the SPEF of
 each corner under the same names, wrench_duc_func.sdc and
-wrench_duc_shift.sdc. Release 1.2's were written by ``make views`` in run
-025, and ``make view-timing`` timed its netlist, SPEF and SDC with OpenSTA
+wrench_duc_shift.sdc. Release 1.3's were written by ``make views`` in run
+028, and ``make view-timing`` timed its netlist, SPEF and SDC with OpenSTA
 in five corner and mode sessions for each cell Liberty: with the platform's
-copy to sign-off's slack (setup +0.103 ns, hold +0.077 ns), with the kit's
-later copy at setup +0.070 ns and hold +0.035 ns, with no miss. Release
+copy to sign-off's slack (setup +0.103 ns, hold +0.079 ns), with the kit's
+later copy at setup +0.070 ns and hold +0.039 ns, with no miss. Release
 1.1's views (run 023) were also loaded once with KLayout and OpenROAD; that
-load was not repeated for release 1.2, whose GDS and LEF come from the same
-scripts.
+load was not repeated for releases 1.2 and 1.3, whose GDS and LEF come from
+the same scripts.
 
 Constraints and the grade
 -------------------------
@@ -340,9 +342,9 @@ once, as to your own cells. The SDC views carry the derates as plain
 The views and sign-off read the cells' Liberty of the flow's platform
 (revision 0.1.3). The kit's own copy is a later revision (0.1.4). ``make
 view-timing`` times the views with both, one corner and mode a session. On
-release 1.2 neither has a miss: with the kit's copy the worst hold slack is
-+0.035 ns at the fast corner and the worst setup slack +0.070 ns at the slow
-corner, against +0.077 and +0.103 ns with the platform's copy (run 025; on
+release 1.3 neither has a miss: with the kit's copy the worst hold slack is
++0.039 ns at the fast corner and the worst setup slack +0.070 ns at the slow
+corner, against +0.079 and +0.103 ns with the platform's copy (run 028; on
 release 1.1, +0.028 and +0.075 ns against +0.069 and +0.108 ns, run 023).
 The ECO gives every endpoint 0.07 ns of hold for this reason. Time the block with
 the copy that your chip uses; with the kit's, expect the smaller setup margin.
@@ -542,6 +544,61 @@ or the core is in reset, a load waits and BUSY stays 1. A later change of K
 needs a new SYSREF. A later change of FTW keeps the links up, and the next
 SYSREF restarts that NCO's phase at 0.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with four faults of its RTL mended by an
+ECO. The ports, pins, outline, supply grid, clock trees and spare cells are
+those of release 1.2, so a chip floorplan for release 1.1 or 1.2 takes
+release 1.3 as it is. What changes at the ports:
+
+* With SCR = 0, a last octet of a multiframe that equals the last octet of
+  the previous frame is sent as /A/ also when the previous frame was sent
+  with /F/, as JESD204B asks. A receiver that follows the standard needs no
+  change.
+* A configuration load that changes K clears LMFC valid in its load cycle,
+  and the frames that leave before the /K/ keep the old K. No ILAS starts
+  between the load and the next SYSREF, and the host's ILAS never leaves as
+  samples. Send SYSREF after each such load, as before.
+* A lane skew of exactly 192 frames raises only the early lane's DRIFT bit.
+* A receive reset at any phase of ``rx_clk`` leaves the lane buffer entries
+  that the core still reads as they were.
+
+Measured figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 028 measured release 1.3 with the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (run 028)
+     - Release 1.2 (run 025)
+   * - worst setup slack, slow corner
+     - +0.103 ns
+     - +0.103 ns
+   * - worst hold slack, fast / typical / slow corner
+     - +0.079 / +0.162 / +0.297 ns
+     - +0.077 / +0.162 / +0.296 ns
+   * - power at the typical corner, workload run
+     - 126.6 mW
+     - 126.5 mW
+   * - static IR drop, VDD / VSS
+     - 0.19% / 0.10%
+     - 0.19% / 0.10%
+   * - cell area
+     - 624,059 um2
+     - 622,461 um2
+   * - wire length
+     - 1,771,721 um
+     - 1,752,858 um
+
+The worst setup path is the delay line's SRAM read in both releases. The ECO
+moved no release 1.2 cell; it routed 1,201 nets, and the port budgets and
+pins are those of release 1.1.
+
 Release 1.2
 -----------
 
@@ -604,7 +661,7 @@ Spectral inversion, gives the cycle at which a load takes effect. Release
 Spare cells
 ~~~~~~~~~~~
 
-For a later metal-only fix, release 1.2 carries 35 spare cell groups, 315
+For a later metal-only fix, releases 1.2 and 1.3 carry 35 spare cell groups, 315
 logic cells and 35 tie cells, over the standard-cell rows on a grid of 7
 columns and 5 rows (pitch 294.0 um by 207.0 um, the core divided evenly;
 a group that would fall within 25 um of an SRAM moves to 25 um above it).

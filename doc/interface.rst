@@ -686,9 +686,15 @@ of t_R on either side, at the ports, lies in the free window. When no
 ``core_clk`` edge lies in it, the rule above is exact. When one does, the bound
 c_R + 6 may become c_R + 5 or c_R + 7. The release then moves one release point
 earlier if a release point falls on c_R + 5, or one release point later if one
-falls on c_R + 6. The width of 1.5 ns is planned, and the routed design's clock
-arrivals confirm it. In a zero-delay RTL simulation the rule is exact at every
-phase, coincident edges included, since c_R is then the next core edge.
+falls on c_R + 6. The width of 1.5 ns is planned. On the final database of
+release 1.3 (run 028, with the sign-off extraction) the core edges whose
+outcome may differ from the rule lie from 0.806 ns before t_R up to t_R at
+the slow corner, from 0.543 ns before at the typical and from 0.411 ns before
+at the fast corner. They lie inside the planned window at every corner,
+because the core clock reaches the first synchronizer stage about 1 ns later
+than ``rx_clk`` reaches the ready flip-flops. In a zero-delay RTL simulation
+the rule is exact at every phase, coincident edges included, since c_R is
+then the next core edge.
 
 To predict the release from the ports alone, keep t_R out of the free window,
 or choose RBD so that no release point falls on c_R + 5 or c_R + 6. The
